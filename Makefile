@@ -70,6 +70,7 @@ PNR_DIR    := build/odec/pnr
 PLACED_ODB := $(PNR_DIR)/6_placed.odb
 
 include flow/stages.mk
+include flow/views.mk
 include flow/checks.mk
 
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
@@ -83,7 +84,7 @@ model:
 	python3 model/run_model.py
 
 bench:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants
 
 # ============================================================================
 # CI and sign-off

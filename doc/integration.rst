@@ -34,34 +34,89 @@ SRAM macros                 9, 833,306 um2
 2 Views
 =======
 
-The views that exist now, and those that are not built yet, are listed below.
-Built views go under ``build/``, which is not part of the repository.
+The views and the targets that build them are listed below. Built views go
+under ``build/``, which is not part of the repository.
 
-=========================  =========================  ===============================================  ============
-View                       Built by                   File                                             State
-=========================  =========================  ===============================================  ============
-RTL and file list          (source)                   ``rtl/*.sv``, ``design.json``                    exists
-Constraints                (source)                   ``flow/odec.sdc``, modes ``func`` and ``shift``  exists
-Synthesized netlist        ``make synth``             ``build/synth/1_2_yosys.v``                      built
-Placed database            ``make place``             ``build/odec/pnr/6_placed.odb``, ``.def``        built
-Scan chain order           ``make place``             ``build/odec/pnr/reports/scan_chains.json``      built
-Layout picture             ``make layout-picture``    ``build/odec/pnr/reports/layout.png``            built
-Clock tree                 none yet                                                                    not built
-Routed database and GDS    none yet                   ``build/odec/pnr/final.odb``, ``final.gds``      not built
-LEF abstract               none yet                                                                    not built
-Liberty timing models      none yet                                                                    not built
-SPEF                       none yet                                                                    not built
-Final netlist with scan    none yet                                                                    not built
-=========================  =========================  ===============================================  ============
+=========================  =========================  ===============================================
+View                       Built by                   File
+=========================  =========================  ===============================================
+RTL and file list          (source)                   ``rtl/*.sv``, ``design.json``
+Constraints                (source)                   ``flow/odec.sdc``, modes ``func`` and ``shift``
+Synthesized netlist        ``make synth``             ``build/synth/1_2_yosys.v``
+Placed database            ``make place``             ``build/odec/pnr/6_placed.odb``, ``.def``
+Scan chain order           ``make place``             ``build/odec/pnr/reports/scan_chains.json``
+Layout picture             ``make layout-picture``    ``build/odec/pnr/reports/layout.png``
+Clock tree                 ``make cts``               ``build/odec/pnr/7_cts.odb``
+Routed database and GDS    ``make final``             ``build/odec/pnr/final.odb``, ``final.gds``
+Hand-off views             ``make views``             ``build/odec/views/`` (section 2.1)
+=========================  =========================  ===============================================
 
 The synthesized netlist has no scan chains. Scan flops replace the plain
 flops after the floorplan, and the chains are stitched after global
 placement. The placed database is the first view that holds them. ``make
 ci`` runs the testbench, the flow through placement, the early sign-off on
-the placed database and the floorplan check. ``make signoff`` needs the routed
-database and GDS, which no target builds yet. Until the routed views exist,
-the timing figures of the block are estimates from placement with ideal
-clocks.
+the placed database and the floorplan check. ``make signoff`` rebuilds the
+routed database, GDS and views and runs sign-off and the project checks.
+
+2.1 Hand-off views
+------------------
+
+``make views`` builds the hand-off views from the routed database
+``build/odec/pnr/final.odb`` into ``build/odec/views/``. Each OpenROAD run is
+a make rule of its own with its log under ``build/odec/views/logs/``.
+``PNR_DIR`` and ``VIEWS_DIR`` select another routed database and output
+folder, as a late-change revision needs. The views are listed below.
+
+======================  =================================  ===================  ==============================================
+File                    Content                            Corner               Made by
+======================  =================================  ===================  ==============================================
+``odec.gds``            Layout with the SRAMs and cells    none                 Copy of the streamed ``final.gds``
+                        merged
+``odec.v``              Flat netlist with scan chains and  none                 Copy of ``final.v``, written by the
+                        clock tree, without fill cells                          finish stage
+``odec.lef``            Abstract with every pin and        none                 ``write_abstract_lef
+                        obstructions                                            -bloat_occupied_layers``
+``odec_slow.spef``      Parasitics, maximum RC             slow_1p08V_125C      OpenRCX, capacitance of the nominal
+                                                                                extraction times 1.12
+``odec_typ.spef``       Parasitics, nominal RC             typ_1p20V_25C        OpenRCX
+``odec_fast.spef``      Parasitics, minimum RC             fast_1p32V_m40C      OpenRCX, capacitance of the nominal
+                                                                                extraction times 0.88
+``odec_slow.lib``       Timing model of mode ``func``      slow_1p08V_125C      ``write_timing_model`` on ``odec_slow.spef``
+``odec_typ.lib``        Timing model of mode ``func``      typ_1p20V_25C        ``write_timing_model`` on ``odec_typ.spef``
+``odec_fast.lib``       Timing model of mode ``func``      fast_1p32V_m40C      ``write_timing_model`` on ``odec_fast.spef``
+``odec_func.sdc``       Constraints of mode ``func``       all three            ``write_sdc`` after the clock tree
+``odec_shift.sdc``      Constraints of mode ``shift``      all three            ``write_sdc`` after the clock tree
+======================  =================================  ===================  ==============================================
+
+The SRAMs are timed at fast_1p32V_m55C in the fast corner, the nearest view
+that the kit gives. Extraction uses the IHP rules of the OpenROAD platform
+(``IHP_rcx_patterns.rules``) and the via resistance of the kit's technology
+LEF, as sign-off does. The rules are nominal, so the slow and fast files
+scale every capacitance by the kit's spread and leave resistance as
+extracted. The three files name their nets alike and can be read on
+``odec.v``. Read there, 226 drivers carry no parasitics because they drive
+nothing: 34 unread inputs and the 192 read-data outputs of the survivor
+macros' write ports.
+
+Each timing model is written in a session with its corner alone, because a
+session with several corners gives every model the slow clock-to-output
+times. The clock tree is propagated and its insertion delay stands in the
+models as clock-tree-path arcs of ``clk`` and ``axi_clk``. The models leave
+out the SDC's driving cells, since ``write_timing_model`` would otherwise
+count the input buffer's delay into every arc (about 0.1 ns on the clock
+pins at the slow corner) and the parent counts its own driver again. Port
+delays, loads and derates are left out as well. The models hold the arcs of
+``func``, so ``test_mode`` and ``scan_en`` have no arcs, nor have the unread
+inputs and the two constant outputs (``s_axi_bresp[0]``, ``s_axi_rresp[0]``).
+``VDD`` and ``VSS`` appear as input pins without arcs. The ``shift`` mode is
+timed on the netlist, parasitics and ``odec_shift.sdc``.
+
+The SDC files keep the driving cells and loads of sign-off. Their port
+budgets count from one register clock pin each (``-reference_pin``), chosen
+as the one nearest the mean clock arrival at all three corners. The LEF
+obstructs every layer from Metal1 to TopMetal2 over the whole block. Its
+``VDD`` and ``VSS`` pins are the TopMetal2 straps of section 7, and the run
+fails if either is missing.
 
 3 Clocks
 ========
@@ -88,10 +143,11 @@ Paths between the two domains are timed as synchronous paths with no
 synchronizer, so the parent must deliver the two clocks with their rising
 edges aligned at the block's ports. Any offset between them at the ports is
 taken from those paths. The SDC sets 0.25 ns of setup and 0.05 ns of hold
-uncertainty on both clocks and 5% early and late derates. The clock tree is
-not built yet. Its targets are an insertion delay of at most 2.7 ns and a skew
-within 0.6 ns over the sinks of both clocks, and the figures as built will
-come with the routed views.
+uncertainty on both clocks and 5% early and late derates. The clock tree
+is propagated in every view. Its targets are an insertion delay of at most
+2.7 ns and a skew within 0.6 ns over the sinks of both clocks, and the
+figures as built are in the README with the run that made them. The
+structure of the tree is given in the ODEC Specification, section 5.4.
 
 4 Resets
 ========
@@ -271,8 +327,9 @@ ports of the issue unit, and ``CTRL`` bit 3 is reserved for the second
 change. Three square regions of 140 um are kept at about 30% cell density, one
 on the context issue logic, one on the packet output and one on the register
 file, so that the new cells can be placed beside the logic that they change.
-The clock tree, which is not built yet, is to keep a free sink on a leaf in
-each region, a ``clk`` leaf by the context issue and the packet output and an
-``axi_clk`` leaf by the register file. The first change alters only the order
+Every leaf of the clock tree holds at most seven registers, so each region
+has leaves with a free sink, ``clk`` leaves by the context issue and the
+packet output and ``axi_clk`` leaves by the register file. The clock-tree
+stage records them in ``reports/clock_leaves.json``. The first change alters only the order
 in which layers are decoded, not the packets of any layer. The second changes
 the data of uncorrectable packets only while software sets the new bit.

@@ -645,11 +645,37 @@ have no reset and settle on those edges.
 
 Synthesis adds a leaf clock gate (``sg13g2_slgcp_1``) to every group of four
 or more registers that share an enable, and joins its test enable to
-``scan_en``, which opens every leaf during scan shift. The test enable of the
-root gates is ``test_mode`` or ``scan_en``, and the root gates are open
-throughout test mode.
+``scan_en``, which opens every leaf during scan shift. The bit-order register
+of each context gives every bit an enable of its own, so its 64 flops get one
+gate in the RTL instead (``u_order_gate``, enabled by ``bit_write``, test
+enable ``scan_en``). Without it they stayed clocked while idle. The test
+enable of the root gates is ``test_mode`` or ``scan_en``, and the root gates
+are open throughout test mode.
 
-5.4 Modes
+5.4 Clock tree
+--------------
+
+The tree is built in the clock-tree stage from the gates outward, so that
+every register clock pin has the same depth below the root gates:
+
+* Each root gate, the free ``clk`` branch and ``axi_clk`` gets an H-tree of
+  four levels from the core centre, with equal wires to up to sixteen taps.
+  The tree builder joins the gates of each tap's region.
+* Every register sits behind one clock gate and one leaf buffer
+  (``sg13g2_buf_4``), with at most seven registers within 60 um on a leaf.
+  A leaf gate whose registers do not fit one leaf is cloned, with the same
+  enable and test enable, once for each further leaf.
+* Registers with no leaf gate get a balance gate of the same cell with its
+  enable tied high, which matches the delay of a leaf gate.
+* The SRAM clock pins hang on the tree above the gates and are clocked
+  about 0.3 ns early, which their read paths use.
+* Branches whose mean arrival at the gates is early get buffer stages at
+  their root.
+
+The delay of ``sg13g2_slgcp_1`` doubles from one load to seven, so a gate
+always drives exactly one leaf buffer.
+
+5.5 Modes
 ---------
 
 Two modes are signed off, with the settings below.

@@ -44,7 +44,7 @@ define stage_run
 endef
 
 .PHONY: FORCE floorplan place cts grt route final layout-picture \
-  check-floorplan check-floorplan-selftest
+  check-floorplan check-floorplan-selftest check-layout
 
 # ============================================================================
 # Floorplan
@@ -136,6 +136,16 @@ $(PNR_DIR)/9_route.odb: $(PNR_DIR)/9_route.stamp
 	$(call stage_run,9_route,$(STAGE_DIR)/route.tcl,)
 
 # ============================================================================
+# Post-route hold and antenna repair
+# ============================================================================
+
+$(PNR_DIR)/10_fix.stamp: $(PNR_DIR)/9_route.odb FORCE
+	$(call stage_stamp,$(STAGE_DIR)/fix.tcl $(STAGE_COMMON) $< $(SDC_FILE),fix)
+
+$(PNR_DIR)/10_fix.odb: $(PNR_DIR)/10_fix.stamp
+	$(call stage_run,10_fix,$(STAGE_DIR)/fix.tcl,)
+
+# ============================================================================
 # Final views and GDS
 # ============================================================================
 
@@ -149,7 +159,7 @@ STREAM_LEFS   := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_tech.lef \
 STREAM_GDS    := $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
   $(foreach m,$(STREAM_MACROS),$(KIT_REF)/sg13g2_sram/gds/$(m).gds)
 
-$(PNR_DIR)/final.stamp: $(PNR_DIR)/9_route.odb FORCE
+$(PNR_DIR)/final.stamp: $(PNR_DIR)/10_fix.odb FORCE
 	$(call stage_stamp,$(STAGE_DIR)/finish.tcl $(STAGE_DIR)/stream.py $(STAGE_COMMON) $<,final)
 
 $(PNR_DIR)/final.odb: $(PNR_DIR)/final.stamp
@@ -210,3 +220,7 @@ check-floorplan-selftest:
 
 check-floorplan: check-floorplan-selftest $(PNR_DIR)/6_placed.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(PNR_DIR)/6_placed.def --reports $(PNR_REPORTS)
+
+# Pin edges and macro orientation once more on the routed layout
+check-layout: check-floorplan-selftest $(PNR_DIR)/final.odb
+	$(PYTHON) scripts/check_floorplan.py --layout --def $(PNR_DIR)/final.def

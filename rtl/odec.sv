@@ -207,6 +207,7 @@ module odec (
   odec_survivor #(.LAYER(0)) u_ctx_a (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .gclk_ctx          (gclk_ctx[0]),
     .layer_restart     (layer_restart[0]),
     .dec_valid         (dec_valid),
@@ -238,6 +239,7 @@ module odec (
   odec_survivor #(.LAYER(1)) u_ctx_b (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .gclk_ctx          (gclk_ctx[1]),
     .layer_restart     (layer_restart[1]),
     .dec_valid         (dec_valid),
@@ -269,6 +271,7 @@ module odec (
   odec_survivor #(.LAYER(2)) u_ctx_c (
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .gclk_ctx          (gclk_ctx[2]),
     .layer_restart     (layer_restart[2]),
     .dec_valid         (dec_valid),

@@ -6,6 +6,7 @@
 module odec_byte_pack (
   input  logic       clk,
   input  logic       rst_n,
+  input  logic       scan_en,
   input  logic       layer_restart,
 
   input  logic       bit_write,
@@ -21,6 +22,7 @@ module odec_byte_pack (
 );
 
   // Bit-order register
+  logic        order_clk;
   logic [63:0] order_bits;
   logic [5:0]  write_index;
   logic        write_orient;
@@ -62,7 +64,17 @@ module odec_byte_pack (
 
   assign order_drained = held_valid ? {1'b0, read_index} : 7'd64;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Each bit of the order register has an enable of its own, which
+  // synthesis leaves ungated, so the register gets one gate for the whole
+  // block. It stops 64 flops while no bit arrives.
+  odec_clock_gate u_order_gate (
+    .clk         (clk),
+    .enable      (bit_write),
+    .test_enable (scan_en),
+    .gated_clk   (order_clk)
+  );
+
+  always_ff @(posedge order_clk or negedge rst_n) begin
     if (!rst_n)
       order_bits <= 64'd0;
     else if (bit_write)

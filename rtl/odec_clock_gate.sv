@@ -1,6 +1,6 @@
 // ============================================================================
 // odec_clock_gate.sv
-// Root clock gate with scan test enable
+// Clock gate cell with test enable
 // ============================================================================
 
 module odec_clock_gate (

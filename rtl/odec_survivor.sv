@@ -8,6 +8,7 @@ module odec_survivor #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        gclk_ctx,
   input  logic        layer_restart,
 
@@ -141,6 +142,7 @@ module odec_survivor #(
   odec_byte_pack u_byte_pack (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .layer_restart (layer_restart),
     .bit_write     (bit_write),
     .bit_value     (bit_value),

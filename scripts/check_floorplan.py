@@ -17,6 +17,7 @@ from pathlib import Path
 
 TARGET_UTILIZATION    = 0.46
 UTILIZATION_TOLERANCE = 0.02
+FILL_PREFIX           = "sg13g2_fill_"
 ASPECT_RATIO          = 1.5
 ASPECT_TOLERANCE      = 0.02
 HALO_PIN_UM           = 10.0
@@ -173,7 +174,7 @@ def cell_density(design, masters, box):
     area = 0.0
     for component in design["components"].values():
         master = masters.get(component["master"])
-        if master is None or master["block"]:
+        if master is None or master["block"] or component["master"].startswith(FILL_PREFIX):
             continue
         x0, y0, x1, y1 = box_of(component, masters)
         if box[0] <= (x0 + x1) / 2 < box[2] and box[1] <= (y0 + y1) / 2 < box[3]:
@@ -536,13 +537,16 @@ def main():
     parser.add_argument("--reports", help="folder of floorplan.json and scan_chains.json")
     parser.add_argument("--stages", default=str(Path(__file__).resolve().parent.parent / "flow" / "stages"))
     parser.add_argument("--selftest", metavar="BAD_DEF", help="run on a bad floorplan and expect failures")
+    parser.add_argument("--layout", action="store_true",
+                        help="judge only macro orientation, keep-outs and pin edges, as on the routed layout")
     args = parser.parse_args()
 
     if args.selftest:
         return selftest(args.selftest, Path(args.stages))
-    if not args.def_path or not args.reports:
+    if not args.def_path or not (args.reports or args.layout):
         parser.error("--def and --reports are needed")
-    report, summary = run(args.def_path, Path(args.reports), Path(args.stages))
+    report, summary = run(args.def_path, args.reports and Path(args.reports), Path(args.stages),
+                          geometry_only=args.layout)
     for check, message in report.failures:
         print(f"FAIL {check}: {message}")
     print(json.dumps(summary))

@@ -18,6 +18,7 @@ INSERTION_LIMIT_NS = 2.7
 SKEW_LIMIT_NS      = 0.6
 CORNERS            = ("slow", "typical", "fast")
 CLOCKS             = ("clk", "axi_clk")
+SPEF_CORNER        = {"slow": "slow", "typical": "typ", "fast": "fast"}
 CLOCK_TCL          = "scripts/clock_tree.tcl"
 FLOW_COMMON        = "flow/stages/common.tcl"
 SDC                = "flow/odec.sdc"
@@ -173,7 +174,7 @@ def main():
         odb = Path(args.odb).resolve()
         if not odb.is_file():
             raise CheckError(f"missing database {args.odb}")
-        spef = {corner: args.spef.replace("{corner}", corner) for corner in CORNERS}
+        spef = {corner: args.spef.replace("{corner}", SPEF_CORNER[corner]) for corner in CORNERS}
         for corner, path in spef.items():
             if path and not Path(path).is_file():
                 raise CheckError(f"missing parasitics {path}")

@@ -4,6 +4,9 @@
 # ============================================================================
 
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+# Standard cells as synthesis and sign-off read them
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set corner $::env(CLOCK_CORNER)
 
 array set cell_suffix {
@@ -18,7 +21,7 @@ array set sram_suffix {
 }
 
 read_db $::env(CLOCK_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+read_liberty $platform_lib/sg13g2_stdcell_$cell_suffix($corner).lib
 foreach master {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist} {
   read_liberty $kit/sg13g2_sram/lib/${master}_$sram_suffix($corner).lib
 }
@@ -84,6 +87,12 @@ foreach pin $sinks {
       continue
     }
     set name [get_full_name $cell]
+
+    # Balance gates have their enable tied high and only match the delay
+    # of a leaf gate
+    if {[string match clock_balance_* $name]} {
+      continue
+    }
     if {[lsearch -exact $leaves $name] >= 0 || $name eq $root} {
       continue
     }

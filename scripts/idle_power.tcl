@@ -5,8 +5,11 @@
 
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 
+# Standard cells as synthesis and sign-off read them
+set platform_lib $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
+
 read_db $::env(POWER_ODB)
-read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib
+read_liberty $platform_lib/sg13g2_stdcell_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_typ_1p20V_25C.lib
 read_liberty $kit/sg13g2_sram/lib/RM_IHPSG13_1P_512x32_c2_bm_bist_typ_1p20V_25C.lib
 

@@ -5,7 +5,10 @@
 
 set kit        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set cell_lef   $kit/sg13g2_stdcell/lef
-set cell_lib   $kit/sg13g2_stdcell/lib
+# Standard-cell timing comes from the flow platform's copy, which synthesis
+# and sign-off read too. The kit's own copy is a later revision and reads
+# about 0.2 ns slower at the slow corner.
+set cell_lib   $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 set sram_lef   $kit/sg13g2_sram/lef
 set sram_lib   $kit/sg13g2_sram/lib
 
@@ -17,10 +20,12 @@ set sram_masters {
 # Liberty file suffix of each corner, standard cells and SRAMs
 array set corner_cells {
   slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
   fast  fast_1p32V_m40C
 }
 array set corner_srams {
   slow  slow_1p08V_125C
+  typ   typ_1p20V_25C
   fast  fast_1p32V_m55C
 }
 

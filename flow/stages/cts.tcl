@@ -6,14 +6,14 @@
 source [file dirname [info script]]/common.tcl
 package require json
 
-load_stage $results_dir/6_placed.odb {slow fast}
+load_stage $results_dir/6_placed.odb {slow typ fast}
 set_kit_routing
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
 # ============================================================================
-# Clock trunk
+# Net editing
 # ============================================================================
 
 set trunk_places {}
@@ -25,16 +25,61 @@ proc place_at {inst x y} {
   $inst setPlacementStatus PLACED
 }
 
+proc input_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
+proc centre_of {iterms} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $iterms {
+    lassign [[$iterm getInst] getLocation] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+  }
+  set count [llength $iterms]
+  list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
+}
+
+# Loads are halved along the longer side of their spread until each group
+# has at most limit members and spans at most span um
+proc groups_by_place {loads limit {span 1e9}} {
+  if {[llength $loads] < 2} {
+    return [list $loads]
+  }
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  set xs [lmap entry $placed {lindex $entry 1}]
+  set ys [lmap entry $placed {lindex $entry 2}]
+  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {[llength $loads] <= $limit && max($span_x, $span_y) <= $span * $dbu} {
+    return [list $loads]
+  }
+  set axis [expr {$span_x >= $span_y ? 1 : 2}]
+  set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+  set half [expr {[llength $sorted] / 2}]
+  concat [groups_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [groups_by_place [lrange $sorted $half end] $limit $span]
+}
+
 # A buffer placed at x, y takes over the given loads of net (all of
 # them when loads is empty) and drives them on a new net
 proc split_net {net name x y {loads {}} {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
   if {![llength $loads]} {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [input_loads $net]
   }
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   set output [odb::dbNet_create $block ${name}_net]
@@ -46,17 +91,25 @@ proc split_net {net name x y {loads {}} {master sg13g2_buf_16}} {
   [$buffer findITerm A] connect $net
   [$buffer findITerm X] connect $output
   place_at $buffer $x $y
-  lappend ::trunk_places $name $x $y
   return $output
+}
+
+proc trunk_buffer {net name x y {loads {}} {master sg13g2_buf_16}} {
+  lappend ::trunk_places $name $x $y
+  split_net $net $name $x $y $loads $master
 }
 
 # A chain of buffers, each a fixed delay, ahead of every load of net
 proc delay_chain {net name count x y} {
   for {set k 0} {$k < $count} {incr k} {
-    set net [split_net $net ${name}_$k [expr {$x + 3.84 * $k}] $y {} sg13g2_buf_8]
+    set net [trunk_buffer $net ${name}_$k [expr {$x + 3.84 * $k}] $y {} sg13g2_buf_8]
   }
   return $net
 }
+
+# ============================================================================
+# Clock trunk
+# ============================================================================
 
 set clock_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set pin_box   [$clock_pin getBBox]
@@ -72,85 +125,249 @@ set root_gates [get_cells -filter "ref_name == sg13g2_slgcp_1" u_clock_ctrl.u_cg
 if {[llength $root_gates] != 6} {
   utl::error FLW 40 "[llength $root_gates] root clock gates found, 6 expected"
 }
-set gate_trees {}
+set root_names [lmap gate $root_gates {get_full_name $gate}]
+
+set branch_nets {}
 set x [expr {$root_x - 30.0}]
-foreach gate $root_gates {
-  set inst [$block findInst [get_full_name $gate]]
+foreach name $root_names {
+  set inst [$block findInst $name]
   place_at $inst $x $root_y
   set gated [[$inst findITerm GCLK] getNet]
-  lappend gate_trees [split_net $gated [regsub -all {\W} [$gated getName] _]_drive $x [expr {$root_y - $row}]]
+  set branch [regsub -all {\W} [$gated getName] _]
+  dict set branch_nets $branch [trunk_buffer $gated ${branch}_drive $x [expr {$root_y - $row}]]
   set x [expr {$x + 10.0}]
 }
 
-# The clk pin drives one buffer for the root gates and the delay chain of
-# the free branch, and axi_clk a chain of its own. A chain buffer adds
-# about 0.1 ns at the slow corner. The lengths come from a trial tree
-# without chains, in which gated registers had a mean latency of 2.2 ns,
-# free ones 1.7 to 2.1 ns and axi_clk registers 0.5 to 1.1 ns.
-set free_delay 1
-set axi_delay  11
-
+# The clk pin drives one buffer for the root gates and one for the free
+# branch. axi_clk starts at its own pin.
 set clock_net [[$block findBTerm clk] getNet]
-set gate_pins {}
-foreach gate $root_gates {
-  lappend gate_pins [[$block findInst [get_full_name $gate]] findITerm CLK]
-}
+set gate_pins [lmap name $root_names {[$block findInst $name] findITerm CLK}]
 set free_pins {}
-foreach iterm [$clock_net getITerms] {
-  if {[$iterm isInputSignal] && [lsearch -exact $gate_pins $iterm] < 0} {
+foreach iterm [input_loads $clock_net] {
+  if {[lsearch -exact $gate_pins $iterm] < 0} {
     lappend free_pins $iterm
   }
 }
-set trunk    [split_net $clock_net clk_trunk $root_x [expr {$root_y - 3 * $row}]]
-set free_net [split_net $trunk clk_free_root $root_x [expr {$root_y - 4 * $row}] $free_pins]
-set free_net [delay_chain $free_net clk_free_delay $free_delay [expr {$root_x - 20.0}] [expr {$root_y - 5 * $row}]]
+set trunk [trunk_buffer $clock_net clk_trunk $root_x [expr {$root_y - 3 * $row}]]
+dict set branch_nets clk_free [trunk_buffer $trunk clk_free_root $root_x [expr {$root_y - 4 * $row}] $free_pins]
+dict set branch_nets axi_clk [[$block findBTerm axi_clk] getNet]
 
-set axi_net [[$block findBTerm axi_clk] getNet]
-set axi_net [delay_chain $axi_net axi_clk_delay $axi_delay [expr {$root_x - 20.0}] [expr {$root_y - 6 * $row}]]
+# ============================================================================
+# Leaf structure
+# ============================================================================
+
+# Every register sits behind a clock gate and one leaf buffer, so that the
+# tree builder sees only gate clock pins and every sink has the same depth
+# below them. A gate drives exactly one leaf buffer, because the delay of
+# sg13g2_slgcp_1 doubles from one load to seven. Leaf gates are therefore
+# cloned for each group of registers, and registers without a leaf gate
+# get a balance gate whose enable is tied high. Macro clock pins stay on
+# the tree above the gates, so they are clocked a little early, which
+# their read paths use.
+set leaf_size     7
+set leaf_span     60
+set gate_master   [[ord::get_db] findMaster sg13g2_slgcp_1]
+set tie_master    [[ord::get_db] findMaster sg13g2_tiehi]
+set scan_enable   [$block findNet scan_en]
+
+proc is_register_clock {iterm} {
+  set master [[$iterm getInst] getMaster]
+  expr {![$master isBlock] && [$master getName] ne "sg13g2_slgcp_1"
+        && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}}
+}
+
+# Gate cloning
+set leaf_gates {}
+foreach inst [$block getInsts] {
+  if {[$inst getMaster] eq $gate_master && [lsearch -exact $root_names [$inst getName]] < 0} {
+    lappend leaf_gates $inst
+  }
+}
+set clone_count 0
+foreach gate $leaf_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [input_loads $output] {
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  if {![llength $registers]} {
+    continue
+  }
+  set groups [groups_by_place $registers $leaf_size $leaf_span]
+  place_at $gate {*}[centre_of [lindex $groups 0]]
+  foreach group [lrange $groups 1 end] {
+    set name clock_clone_$clone_count
+    set clone [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK GATE SCE} {
+      [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set clone_net [odb::dbNet_create $block ${name}_net]
+    $clone_net setSigType CLOCK
+    [$clone findITerm GCLK] connect $clone_net
+    foreach iterm $group {
+      $iterm disconnect
+      $iterm connect $clone_net
+    }
+    place_at $clone {*}[centre_of $group]
+    lappend leaf_gates $clone
+    incr clone_count
+  }
+}
+
+# Balance gates
+proc balance_gate {net group} {
+  global block gate_master tie_master scan_enable balance_count leaf_gates
+  set name clock_balance_$balance_count
+  lassign [centre_of $group] x y
+  set gate [odb::dbInst_create $block $gate_master $name]
+  set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
+  set enable [odb::dbNet_create $block ${name}_enable]
+  [$tie findITerm L_HI] connect $enable
+  [$gate findITerm GATE] connect $enable
+  [$gate findITerm SCE] connect $scan_enable
+  [$gate findITerm CLK] connect $net
+  set gate_net [odb::dbNet_create $block ${name}_net]
+  $gate_net setSigType CLOCK
+  [$gate findITerm GCLK] connect $gate_net
+  foreach iterm $group {
+    $iterm disconnect
+    $iterm connect $gate_net
+  }
+  place_at $gate $x $y
+  place_at $tie [expr {$x - 2.0}] $y
+  lappend leaf_gates $gate
+  incr balance_count
+}
+
+set balance_count 0
+dict for {branch net} $branch_nets {
+  set registers {}
+  foreach iterm [input_loads $net] {
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  foreach group [groups_by_place $registers $leaf_size $leaf_span] {
+    if {[llength $group]} {
+      balance_gate $net $group
+    }
+  }
+}
+
+# Leaf buffers
+set leaf_count 0
+foreach gate $leaf_gates {
+  set output [[$gate findITerm GCLK] getNet]
+  set registers {}
+  foreach iterm [input_loads $output] {
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  if {[llength $registers]} {
+    split_net $output clock_leaf_$leaf_count {*}[centre_of $registers] $registers sg13g2_buf_4
+    incr leaf_count
+  }
+}
+utl::info FLW 44 "[llength $leaf_gates] leaf gates ($clone_count clones, $balance_count balance gates), $leaf_count leaf buffers"
 
 detailed_placement
+
+# ============================================================================
+# H-trees
+# ============================================================================
+
+# Each branch crosses the whole core, and a tree built from its root alone
+# left leaf wires of up to 600 um and 0.6 ns of skew at the gates. Every
+# branch therefore gets an H-tree of four levels from the core centre, with
+# equal wires to sixteen taps, and the tree builder only joins the gates
+# of each tap's region.
+set htree_depth 4
+set tap_nets    {}
+
+# A buffer at x, y on net, driving a new net with no loads yet
+proc tree_buffer {net name x y master} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  set output [odb::dbNet_create $block ${name}_net]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  place_at $buffer $x $y
+  lappend ::trunk_places $name $x $y
+  return $output
+}
+
+proc htree {net name box sinks depth} {
+  lassign $box x0 y0 x1 y1
+  set master [expr {$depth >= 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set output [tree_buffer $net $name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $master]
+  if {$depth == 0} {
+    foreach iterm $sinks {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    lappend ::tap_nets [$output getName]
+    return
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$x1 - $x0 >= $y1 - $y0} {
+    set middle [expr {($x0 + $x1) / 2.0}]
+    set halves [list [list $x0 $y0 $middle $y1] [list $middle $y0 $x1 $y1]]
+    set axis 0
+  } else {
+    set middle [expr {($y0 + $y1) / 2.0}]
+    set halves [list [list $x0 $y0 $x1 $middle] [list $x0 $middle $x1 $y1]]
+    set axis 1
+  }
+  set lower {}
+  set upper {}
+  foreach iterm $sinks {
+    set place [lindex [[$iterm getInst] getLocation] $axis]
+    if {$place < $middle * $dbu} {
+      lappend lower $iterm
+    } else {
+      lappend upper $iterm
+    }
+  }
+  foreach half $halves part [list $lower $upper] suffix {0 1} {
+    if {[llength $part]} {
+      htree $output ${name}$suffix $half $part [expr {$depth - 1}]
+    }
+  }
+}
+
+set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+dict for {branch net} $branch_nets {
+  set sinks [input_loads $net]
+  htree $net ${branch}_htree_ $core_box $sinks $htree_depth
+}
+utl::info FLW 48 "[llength $tap_nets] H-tree taps"
 
 # ============================================================================
 # Tree synthesis
 # ============================================================================
 
-# Trees are built on the free branch, below each root gate's buffer and
-# below every leaf gate. Gated branches are balanced to the free ones by
-# the trunk above rather than by the tree builder, whose delay buffers
-# stretched every branch to the slowest one.
-set tree_nets [list [$free_net getName] [$axi_net getName]]
-foreach net $gate_trees {
-  lappend tree_nets [$net getName]
-}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} {
-    continue
-  }
-  set net [[$inst findITerm GCLK] getNet]
-  if {$net ne "NULL" && [llength [$net getITerms]] > 2 && [lsearch -exact $tree_nets [$net getName]] < 0} {
-    lappend tree_nets [$net getName]
-  }
-}
-
-# Leaves keep at most seven sinks everywhere, one under the library's fanout
-# limit, so that a late flop can join any leaf, including those inside the
-# late-change regions. Non-default rules stay off because repair after the
-# tree stops on them (ODB-0445).
 clock_tree_synthesis \
-  -clk_nets [join $tree_nets " "] \
+  -clk_nets [join $tap_nets " "] \
+  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+  -root_buf sg13g2_buf_8 \
   -sink_clustering_enable \
-  -sink_clustering_size 7 \
-  -sink_clustering_max_diameter 60 \
+  -sink_clustering_size $leaf_size \
+  -sink_clustering_max_diameter 100 \
   -distance_between_buffers 200 \
   -no_insertion_delay \
   -dont_use_dummy_load \
   -apply_ndr none
 
 # The tree builder moves the driver of each net it is given to the root of
-# that net's tree, which leaves a gate or the last trunk buffer driving a
-# long wire. The drivers go back to their trunk places, and only then do
-# the long clock wires get repeaters, so that none lands between a gate
-# and its buffer.
+# that net's tree, which leaves a gate or a trunk buffer driving a long
+# wire. The drivers go back to their trunk places, and only then do the
+# long clock wires get repeaters, so that none lands between a gate and its
+# buffer.
 foreach {name x y} $trunk_places {
   place_at [$block findInst $name] $x $y
 }
@@ -161,9 +378,8 @@ repair_clock_nets
 # ============================================================================
 
 # A small tree has no branch as long as the buffer distance, so its root
-# drives every cluster buffer, up to 32 of them. Loads of a clock net over
-# the library's fanout limit are halved by position until each group has
-# at most seven, and each group gets a buffer at its centre.
+# can drive every cluster buffer. Loads of a clock net over the library's
+# fanout limit are split by position into groups of seven.
 set fanout_limit 8
 
 proc clock_nets {} {
@@ -179,10 +395,7 @@ proc clock_nets {} {
       continue
     }
     lappend found $net
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
+    foreach iterm [input_loads $net] {
       set inst [$iterm getInst]
       set master [[$inst getMaster] getName]
       if {[string match sg13g2_buf_* $master]} {
@@ -200,50 +413,17 @@ proc clock_nets {} {
   return $found
 }
 
-proc load_groups {loads} {
-  if {[llength $loads] <= 7} {
-    return [list $loads]
-  }
-  set placed {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend placed [list $iterm $x $y]
-  }
-  set xs [lmap entry $placed {lindex $entry 1}]
-  set ys [lmap entry $placed {lindex $entry 2}]
-  set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-  set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-  set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
-  set half [expr {[llength $sorted] / 2}]
-  concat [load_groups [lrange $sorted 0 [expr {$half - 1}]]] [load_groups [lrange $sorted $half end]]
-}
-
 set split_count 0
 set changed 1
 while {$changed} {
   set changed 0
   foreach net [clock_nets] {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
-    }
+    set loads [input_loads $net]
     if {[llength $loads] <= $fanout_limit} {
       continue
     }
-    foreach group [load_groups $loads] {
-      set sum_x 0.0
-      set sum_y 0.0
-      foreach iterm $group {
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-      }
-      set count [llength $group]
-      split_net $net [regsub -all {\W} [$net getName] _]_split_$split_count \
-        [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}] $group
+    foreach group [groups_by_place $loads $leaf_size] {
+      split_net $net clock_split_$split_count {*}[centre_of $group] $group sg13g2_buf_8
       incr split_count
     }
     set changed 1
@@ -252,9 +432,171 @@ while {$changed} {
 utl::info FLW 43 "$split_count clock buffers added for the fanout limit"
 detailed_placement
 
-# Port budgets count from the built tree, so the constraints are read again
+# ============================================================================
+# Branch balance
+# ============================================================================
+
+# Clock branch of a gate clock pin: the root gate or port found by walking
+# up through buffers
+proc branch_of {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [$bterm getName]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[lsearch -exact $::root_names [$inst getName]] >= 0} {
+      return [$inst getName]
+    }
+    foreach input {A CLK} {
+      set upstream [$inst findITerm $input]
+      if {$upstream ne "NULL" && [$upstream getNet] ne "NULL"} {
+        return [branch_of [$upstream getNet]]
+      }
+    }
+  }
+  return ""
+}
+
+# Mean clock arrival at the leaf gates of each branch, slow corner
+proc branch_means {} {
+  estimate_parasitics -placement
+  report_worst_slack -max
+  set sums {}
+  foreach gate $::leaf_gates {
+    set clock_iterm [$gate findITerm CLK]
+    set branch [branch_of [$clock_iterm getNet]]
+    set pin [get_pins [$gate getName]/CLK]
+    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+    if {$path eq "NULL"} {
+      continue
+    }
+    dict lappend sums $branch [sta::time_sta_ui [$path arrival]]
+  }
+  if {![dict size $sums]} {
+    utl::error FLW 47 "no clock arrival found at the leaf gates"
+  }
+  set means {}
+  dict for {branch arrivals} $sums {
+    dict set means $branch [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$arrivals]] / [llength $arrivals]}]
+  }
+  return $means
+}
+
 set ::clock_tree_built 1
 read_stage_constraints
+set_propagated_clock [all_clocks]
+
+# Branches that arrive early get buffer stages at their root. A stage of
+# sg13g2_buf_8 adds about 0.13 ns at the slow corner, and the second round
+# corrects what the first one missed.
+set stage_ns 0.13
+set root_of_branch {}
+foreach name $root_names {
+  set gated [[[$block findInst $name] findITerm GCLK] getNet]
+  dict set root_of_branch $name [regsub -all {\W} [$gated getName] _]
+}
+dict set root_of_branch clk clk_free
+dict set root_of_branch axi_clk axi_clk
+
+for {set round 0} {$round < 2} {incr round} {
+  set means [branch_means]
+  set latest [tcl::mathfunc::max {*}[dict values $means]]
+  dict for {branch mean} $means {
+    set stages [expr {int(($latest - $mean) / $stage_ns)}]
+    utl::info FLW 45 [format "round %d: %-32s mean %.3f ns, %d stages added" $round $branch $mean $stages]
+    if {$stages < 1} {
+      continue
+    }
+    set key [dict get $root_of_branch $branch]
+    set net [dict get $branch_nets $key]
+    set index [llength $trunk_places]
+    dict set branch_nets $key [delay_chain $net ${key}_delay_${round} $stages \
+      [expr {$root_x - 60.0 + 3.84 * ($index % 12)}] [expr {$root_y - (5 + $index / 12) * $row}]]
+  }
+  detailed_placement
+}
+
+set final_means [branch_means]
+dict for {branch mean} $final_means {
+  utl::info FLW 46 [format "%-32s mean %.3f ns at the leaf gates" $branch $mean]
+}
+
+# ============================================================================
+# Early sinks
+# ============================================================================
+
+# A few gates near a tap, and the macros closest to their taps, come out
+# well ahead of the rest. Each such clock pin gets short buffer stages in
+# front of it, so that it lies within the window below the latest gate. The
+# registers sit a fixed 0.3 ns below their gates, and the macros may stay
+# up to 0.5 ns ahead of the latest register.
+set gate_window  0.42
+set macro_window 0.21
+set pad_ns       0.09
+
+proc clock_arrival {pin_name} {
+  set pin [get_pins $pin_name]
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    utl::error FLW 49 "no clock arrival at $pin_name"
+  }
+  sta::time_sta_ui [$path arrival]
+}
+
+proc pad_pin {iterm name count master} {
+  lassign [$iterm getAvgXY] found x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  for {set k 0} {$k < $count} {incr k} {
+    split_net [$iterm getNet] ${name}_$k [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] \
+      [list $iterm] $master
+  }
+}
+
+estimate_parasitics -placement
+report_worst_slack -max
+set gate_arrivals {}
+foreach gate $leaf_gates {
+  dict set gate_arrivals $gate [clock_arrival [$gate getName]/CLK]
+}
+set latest [tcl::mathfunc::max {*}[dict values $gate_arrivals]]
+
+set pad_count 0
+dict for {gate arrival} $gate_arrivals {
+  set stages [expr {int(ceil(($latest - $gate_window - $arrival) / $pad_ns))}]
+  if {$stages > 0} {
+    pad_pin [$gate findITerm CLK] clock_pad_$pad_count $stages sg13g2_buf_2
+    incr pad_count
+  }
+}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![$iterm isInputSignal]} {
+      continue
+    }
+    set arrival [clock_arrival [$inst getName]/[[$iterm getMTerm] getName]]
+    set stages [expr {int(ceil(($latest - $macro_window - $arrival) / $pad_ns))}]
+    if {$stages > 0} {
+      pad_pin $iterm clock_pad_$pad_count $stages sg13g2_buf_4
+      incr pad_count
+    }
+  }
+}
+utl::info FLW 50 [format "latest gate %.3f ns, %d early clock pins padded" $latest $pad_count]
+detailed_placement
+
+# ============================================================================
+# Timing repair
+# ============================================================================
+
 estimate_parasitics -placement
 
 set pre_repair $reports_dir/cts_before_repair.rpt
@@ -262,13 +604,6 @@ report_worst_slack -max > $pre_repair
 report_worst_slack -min >> $pre_repair
 report_tns >> $pre_repair
 report_clock_skew >> $pre_repair
-
-detailed_placement
-estimate_parasitics -placement
-
-# ============================================================================
-# Timing repair
-# ============================================================================
 
 set hold_margin 0.05
 
@@ -291,26 +626,6 @@ write_stage 7_cts
 # ============================================================================
 # Leaf occupancy
 # ============================================================================
-
-# Clock port behind a net, through buffers and gates
-proc clock_root {net} {
-  foreach bterm [$net getBTerms] {
-    if {[$bterm getIoType] eq "INPUT"} {
-      return [$bterm getName]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach input {A CLK} {
-        set upstream [[$iterm getInst] findITerm $input]
-        if {$upstream ne "NULL" && [$upstream getNet] ne "NULL"} {
-          return [clock_root [$upstream getNet]]
-        }
-      }
-    }
-  }
-  return ""
-}
 
 # A leaf is a net whose loads are all register or macro clock pins
 set leaves {}
@@ -349,7 +664,8 @@ foreach region $regions {
     }
     incr count
     set largest [expr {max($largest, $sinks)}]
-    set clock [clock_root $net]
+    set clock [branch_of $net]
+    set clock [expr {$clock eq "axi_clk" ? "axi_clk" : "clk"}]
     if {$sinks < 8 && [lsearch -exact $free $clock] < 0} {
       lappend free $clock
     }

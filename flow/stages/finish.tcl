@@ -6,7 +6,7 @@
 source [file dirname [info script]]/common.tcl
 
 set ::clock_tree_built 1
-load_stage $results_dir/9_route.odb
+load_stage $results_dir/10_fix.odb
 set_kit_routing
 
 set block [ord::get_db_block]

@@ -8,7 +8,7 @@ source [file dirname [info script]]/common.tcl
 set ::clock_tree_built 1
 set diode_cell sg13g2_antennanp
 
-load_stage $results_dir/7_cts.odb {slow fast}
+load_stage $results_dir/7_cts.odb {slow typ fast}
 set_kit_routing
 
 # ============================================================================

@@ -102,6 +102,39 @@ set_kit_routing
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# Every data input meets one buffer at its pin, so the integrator sees one
+# known load. buffer_ports leaves out inputs under case analysis (scan_en,
+# test_mode), and those get their buffer by insert_buffer.
+buffer_ports -inputs -buffer_cell sg13g2_buf_2
+
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set name [$bterm getName]
+  if {$name in {clk axi_clk}} {
+    continue
+  }
+  set net   [$bterm getNet]
+  set loads [$net getITerms]
+  set load_master ""
+  if {[llength $loads] == 1} {
+    set load_master [[[lindex $loads 0] getInst] getMaster]
+    set load_master [$load_master getName]
+  }
+  if {![string match sg13g2_buf_* $load_master]} {
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers
+    incr port_buffers
+  }
+}
+utl::info FLW 30 "$port_buffers input ports buffered by insert_buffer"
+
 estimate_parasitics -placement
 report_worst_slack -max > $reports_dir/setup_before_repair.rpt
 

@@ -1,0 +1,324 @@
+# ============================================================================
+# fix.tcl
+# Post-route hold and antenna repair on extracted parasitics
+# ============================================================================
+
+source [file dirname [info script]]/common.tcl
+
+set ::clock_tree_built 1
+
+set corners     {slow typ fast}
+set diode_cell  sg13g2_antennanp
+set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set rcx_rules   $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
+
+# Sign-off reads one extraction and scales its capacitance for the corners
+array set corner_cap_scale {
+  slow  1.12
+  typ   1.00
+  fast  0.88
+}
+
+# Sign-off's cut resistances in ohms, set before extraction
+array set cut_ohms {
+  Cont     22.0
+  Via1     20.0
+  Via2     20.0
+  Via3     20.0
+  Via4     20.0
+  TopVia1   4.0
+  TopVia2   2.2
+}
+
+# ============================================================================
+# Extraction
+# ============================================================================
+
+# Extraction drops the router's patches from the database it works on, so
+# it runs in a separate session on the written database. That session is
+# this script again, with FIX_EXTRACT naming the database.
+if {[info exists ::env(FIX_EXTRACT)]} {
+  read_db $::env(FIX_EXTRACT)
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} [array get cut_ohms] {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $::env(FIX_SPEF).spef
+
+  set stream [open $::env(FIX_SPEF).spef]
+  set text [read $stream]
+  close $stream
+  foreach corner [array names corner_cap_scale] {
+    regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text -> value unit
+    set scaled [format %g [expr {$value * $corner_cap_scale($corner)}]]
+    set stream [open $::env(FIX_SPEF)_$corner.spef w]
+    puts -nonewline $stream [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT $scaled $unit"]
+    close $stream
+  }
+  file delete $::env(FIX_SPEF).spef
+  exit
+}
+
+set fix_script [file normalize [info script]]
+
+proc extract_corners {odb name} {
+  global corners reports_dir fix_script
+  set spef $reports_dir/fix_$name
+  exec env FIX_EXTRACT=$odb FIX_SPEF=$spef [info nameofexecutable] \
+    -threads 4 -no_init -exit $fix_script >& $reports_dir/fix_extract_$name.log
+  foreach corner $corners {
+    read_spef -corner $corner ${spef}_$corner.spef
+    file delete ${spef}_$corner.spef
+  }
+}
+
+# ============================================================================
+# Slack and antenna records
+# ============================================================================
+
+proc worst_slack {delay corner} {
+  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
+  if {![llength $paths]} {
+    return 0.0
+  }
+  return [format %.3f [get_property [lindex $paths 0] slack]]
+}
+
+proc slack_record {} {
+  global corners
+  set record {}
+  foreach corner $corners {
+    dict set record setup $corner [worst_slack max $corner]
+    dict set record hold  $corner [worst_slack min $corner]
+  }
+  return $record
+}
+
+proc antenna_nets {report} {
+  set names {}
+  set stream [open $report]
+  foreach line [split [read $stream] "\n"] {
+    if {[regexp {^Net:\s+(\S+)} $line -> name]} {
+      lappend names $name
+    }
+  }
+  close $stream
+  return [lsort -unique $names]
+}
+
+# ============================================================================
+# Routed database
+# ============================================================================
+
+load_stage $results_dir/9_route.odb $corners
+set_kit_routing
+set block [ord::get_db_block]
+
+extract_corners $results_dir/9_route.odb before
+set before [slack_record]
+check_antennas -report_file $reports_dir/fix_antennas_before.rpt
+set antenna_before [antenna_nets $reports_dir/fix_antennas_before.rpt]
+
+# ============================================================================
+# ECO helpers
+# ============================================================================
+
+proc cell_locations {} {
+  set locations [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set locations [$inst getName] [$inst getLocation]
+  }
+  return $locations
+}
+
+# Only new cells move, so the routed neighbours keep their wires
+proc place_new_cells {origin} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $origin [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# The whole wire of a named net goes too, because a diode hooked onto the
+# old wire can join it above the layer that breaks the rule.
+proc destroy_changed_wires {origin extra_nets} {
+  set block [ord::get_db_block]
+  set nets [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $origin $name] && [dict get $origin $name] eq [$inst getLocation]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  foreach name $extra_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+      dict set nets $name $net
+    }
+  }
+  dict for {name net} $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  return [dict size $nets]
+}
+
+proc count_markers {report} {
+  set markers 0
+  if {[file exists $report]} {
+    set stream [open $report]
+    foreach line [split [read $stream] "\n"] {
+      if {[regexp {^\s*violation type:} $line]} {
+        incr markers
+      }
+    }
+    close $stream
+  }
+  return $markers
+}
+
+# ============================================================================
+# Hold and antenna ECO
+# ============================================================================
+
+# A margin of 0.03 ns covers the parasitics of the rerouted nets, which
+# the repair cannot see. Parasitics here match sign-off's to the ps.
+set hold_margin    0.03
+set antenna_margin 10
+set antenna_rounds 3
+set drc_report     $reports_dir/fix_drc.rpt
+set route_args     [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
+
+set hold_worst [tcl::mathfunc::min {*}[dict values [dict get $before hold]]]
+set antenna_nets_left $antenna_before
+set rerouted 0
+set markers  0
+set rounds   0
+set origin   [cell_locations]
+
+if {$hold_worst < 0 || [llength $antenna_nets_left]} {
+  remove_fillers
+  set origin [cell_locations]
+
+  global_route -start_incremental
+  if {$hold_worst < 0} {
+    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
+    place_new_cells $origin
+  }
+  if {[llength $antenna_nets_left]} {
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+  }
+  incr rerouted [destroy_changed_wires $origin $antenna_nets_left]
+  global_route -end_incremental
+  detailed_route {*}$route_args
+  incr rounds
+
+  # Rerouted nets can break the rule again
+  while {$rounds < $antenna_rounds} {
+    check_antennas -report_file $reports_dir/fix_antennas_route.rpt
+    set antenna_nets_left [antenna_nets $reports_dir/fix_antennas_route.rpt]
+    if {![llength $antenna_nets_left]} {
+      break
+    }
+    set round_origin [cell_locations]
+    global_route -start_incremental
+    repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
+    incr rerouted [destroy_changed_wires $round_origin $antenna_nets_left]
+    global_route -end_incremental
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  set markers [count_markers $drc_report]
+
+  filler_placement $fill_cells
+  check_placement -verbose
+  global_connect
+  check_power_grid -net VDD
+  check_power_grid -net VSS
+}
+
+set buffers 0
+set diodes  0
+foreach inst [$block getInsts] {
+  if {[dict exists $origin [$inst getName]]} {
+    continue
+  }
+  set master [[$inst getMaster] getName]
+  if {$master eq $diode_cell} {
+    incr diodes
+  } elseif {![string match sg13g2_fill_* $master]} {
+    incr buffers
+  }
+}
+
+write_stage 10_fix
+
+# ============================================================================
+# Results
+# ============================================================================
+
+set after $before
+if {$rounds} {
+  extract_corners $results_dir/10_fix.odb after
+  set after [slack_record]
+}
+check_antennas -report_file $reports_dir/fix_antennas_after.rpt
+set antenna_after [antenna_nets $reports_dir/fix_antennas_after.rpt]
+
+proc json_corners {record kind} {
+  set fields {}
+  dict for {corner slack} [dict get $record $kind] {
+    lappend fields "\"$corner\": $slack"
+  }
+  return "{[join $fields {, }]}"
+}
+
+proc json_names {names} {
+  return "\[[join [lmap name $names {string cat \" [string map {\\ \\\\} $name] \"}] {, }]\]"
+}
+
+set record [open $reports_dir/fix.json w]
+puts $record "{"
+puts $record "  \"hold_margin_ns\": $hold_margin,"
+puts $record "  \"hold_slack_before_ns\": [json_corners $before hold],"
+puts $record "  \"hold_slack_after_ns\": [json_corners $after hold],"
+puts $record "  \"setup_slack_before_ns\": [json_corners $before setup],"
+puts $record "  \"setup_slack_after_ns\": [json_corners $after setup],"
+puts $record "  \"buffers_added\": $buffers,"
+puts $record "  \"diodes_added\": $diodes,"
+puts $record "  \"nets_rerouted\": $rerouted,"
+puts $record "  \"route_rounds\": $rounds,"
+puts $record "  \"antenna_nets_before\": [json_names $antenna_before],"
+puts $record "  \"antenna_nets_after\": [json_names $antenna_after],"
+puts $record "  \"router_markers\": $markers"
+puts $record "}"
+close $record
+
+utl::info FLW 70 "hold [json_corners $after hold], buffers $buffers, diodes $diodes,\
+  antenna nets [llength $antenna_after], router markers $markers"
+
+# Hold repair may use setup slack only down to zero
+foreach corner $corners {
+  set was [dict get $before setup $corner]
+  set now [dict get $after setup $corner]
+  if {$now < 0 && $now < $was} {
+    utl::error FLW 71 "setup at $corner fell from $was to $now ns"
+  }
+}
