@@ -99,5 +99,8 @@ ci: bench xcheck
 early:
 	$(SIGNOFF) run $(CONFIG) --early $(PLACED_ODB)
 
-signoff: final
-	status=0; $(SIGNOFF) run $(CONFIG) || status=1; $(MAKE) -k checks || status=1; exit $$status
+# SIGNOFF_ARGS=--record renews runs/signoff.csv
+SIGNOFF_ARGS ?=
+
+signoff: final views
+	status=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
