@@ -86,14 +86,51 @@ proc worst_slack {delay corner} {
   return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
+# Setup is judged as in mode func, with the test inputs held at 0, because
+# the flow constraints leave scan_en free and time its fan-out to the gate
+# test pins at the core period. Hold keeps the flow view, which holds the
+# shift paths too.
+proc functional_view {} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc flow_view {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
 proc slack_record {} {
   global corners
   set record {}
+  functional_view
   foreach corner $corners {
     dict set record setup $corner [worst_slack max $corner]
-    dict set record hold  $corner [worst_slack min $corner]
+  }
+  flow_view
+  foreach corner $corners {
+    dict set record hold $corner [worst_slack min $corner]
   }
   return $record
+}
+
+# Output ports driven by anything but a buffer
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set net [$bterm getNet]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [[[$iterm getInst] getMaster] getName]
+      }
+    }
+    if {$driver ne "" && ![string match sg13g2_buf_* $driver]} {
+      lappend ports [$bterm getName]
+    }
+  }
+  return $ports
 }
 
 proc antenna_nets {report} {
@@ -125,19 +162,26 @@ set antenna_before [antenna_nets $reports_dir/fix_antennas_before.rpt]
 # ECO helpers
 # ============================================================================
 
+# Location and master of every cell
 proc cell_locations {} {
   set locations [dict create]
   foreach inst [[ord::get_db_block] getInsts] {
-    dict set locations [$inst getName] [$inst getLocation]
+    dict set locations [$inst getName] [concat [$inst getLocation] [[$inst getMaster] getName]]
   }
   return $locations
 }
 
-# Only new cells move, so the routed neighbours keep their wires
+proc cell_place {inst} {
+  concat [$inst getLocation] [[$inst getMaster] getName]
+}
+
+# Only new and resized cells move, so the routed neighbours keep their wires
 proc place_new_cells {origin} {
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[dict exists $origin [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $origin $name] && [dict get $origin $name] eq [cell_place $inst]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -155,7 +199,7 @@ proc destroy_changed_wires {origin extra_nets} {
   set nets [dict create]
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $origin $name] && [dict get $origin $name] eq [$inst getLocation]} {
+    if {[dict exists $origin $name] && [dict get $origin $name] eq [cell_place $inst]} {
       continue
     }
     foreach iterm [$inst getITerms] {
@@ -206,22 +250,38 @@ set antenna_rounds 3
 set drc_report     $reports_dir/fix_drc.rpt
 set route_args     [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 
-set hold_worst [tcl::mathfunc::min {*}[dict values [dict get $before hold]]]
+set hold_worst  [tcl::mathfunc::min {*}[dict values [dict get $before hold]]]
+set setup_worst [tcl::mathfunc::min {*}[dict values [dict get $before setup]]]
+set outputs     [unbuffered_outputs]
+utl::info FLW 72 "before: setup $setup_worst ns, hold $hold_worst ns, [llength $outputs] unbuffered outputs"
 set antenna_nets_left $antenna_before
 set rerouted 0
 set markers  0
 set rounds   0
 set origin   [cell_locations]
 
-if {$hold_worst < 0 || [llength $antenna_nets_left]} {
+if {$hold_worst < 0 || $setup_worst < 0 || [llength $outputs] || [llength $antenna_nets_left]} {
   remove_fillers
   set origin [cell_locations]
 
   global_route -start_incremental
+
+  # Outputs that switch get a buffer at the pin, and slew and load limits
+  # are repaired on the extracted nets
+  if {[llength $outputs]} {
+    buffer_ports -outputs -buffer_cell sg13g2_buf_2
+  }
+  repair_design -slew_margin 5 -cap_margin 5
+
+  if {$setup_worst < 0} {
+    functional_view
+    repair_timing -setup -setup_margin 0.02 -max_utilization 65
+    flow_view
+  }
   if {$hold_worst < 0} {
     repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
-    place_new_cells $origin
   }
+  place_new_cells $origin
   if {[llength $antenna_nets_left]} {
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
   }
