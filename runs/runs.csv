@@ -4,3 +4,4 @@ synth_01_acs32,2026-12-20,8041d00-dirty,synth,,,,,,506886,30287
 place_01,2026-12-20,29d467b,placed,0.193,0.000,,0,,642249,37077
 route_01,2026-12-20,be696c0 RTL,signoff,-0.083,-0.083,-0.385,0,0,,30213
 route_02,2026-12-20,cc1052c,signoff,0.182,0.000,-0.009,0,,,30213
+route_03,2026-12-21,504d4ab+8d80b49,signoff,-0.061,-0.121,0.031,0,0,781941,29926
