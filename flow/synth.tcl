@@ -89,5 +89,9 @@ tee -o $::env(REPORTS_DIR)/synth_check.txt check
 tee -o $::env(REPORTS_DIR)/synth_stat.txt stat {*}$lib_args
 check -assert -mapped
 
+# Source locations name the checkout folder, which would make every later
+# stage depend on where the project was cloned
+setattr -unset src
+setattr -mod -unset src
 write_verilog -nohex -nodec $::env(RESULTS_DIR)/1_2_yosys.v
 exec cp $::env(SDC_FILE) $::env(RESULTS_DIR)/1_synth.sdc

@@ -46,7 +46,7 @@ if {$::env(CLOCK_SPEF) ne ""} {
   set ::env(RESULTS_DIR) $::env(CLOCK_WORK)
   set ::env(REPORTS_DIR) $::env(CLOCK_WORK)
   source $::env(CLOCK_COMMON)
-  set_kit_rc
+  set_kit_rc [string map {typical typ} $corner]
   estimate_parasitics -placement
   puts "CLOCK PARASITICS estimated"
 }

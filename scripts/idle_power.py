@@ -16,15 +16,16 @@ from pathlib import Path
 sys.path.insert(0, str(Path(__file__).resolve().parent))
 import cell_models
 
-LIMIT          = 0.15
-MIN_ANNOTATED  = 0.95
-BENCH_TIMEOUT  = 1800
-TOOL_TIMEOUT   = 3600
-POWER_TCL      = "scripts/idle_power.tcl"
-FLOW_COMMON    = "flow/stages/common.tcl"
-SDC            = "flow/odec.sdc"
-SCOPE          = "dut"
-WINDOWS        = {"workload": "workload", "idle": "idle"}
+LIMIT           = 0.15
+MIN_ANNOTATED   = 0.95
+SPLIT_TOLERANCE = 0.001
+BENCH_TIMEOUT   = 1800
+TOOL_TIMEOUT    = 3600
+POWER_TCL       = "scripts/idle_power.tcl"
+FLOW_COMMON     = "flow/stages/common.tcl"
+SDC             = "flow/odec.sdc"
+SCOPE           = "dut"
+WINDOWS         = {"workload": "workload", "idle": "idle"}
 
 KIT = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 LIBERTY = KIT / "sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib"
@@ -223,7 +224,7 @@ def window_saif(start_file, end_file, output, scope):
 def power(odb, saif, spef, scope, work, name):
     env = dict(os.environ, POWER_ODB=str(odb), POWER_SAIF=str(saif), POWER_SPEF=str(spef or ""),
                POWER_SCOPE=scope, POWER_SDC=str(Path(SDC).resolve()), POWER_WORK=str(work),
-               POWER_COMMON=str(Path(FLOW_COMMON).resolve()))
+               POWER_COMMON=str(Path(FLOW_COMMON).resolve()), POWER_NAME=name)
     log = work / f"power_{name}.log"
     result = run(["openroad", "-threads", "2", "-no_init", "-exit", Path(POWER_TCL).resolve()], log,
                  TOOL_TIMEOUT, env)
@@ -239,7 +240,25 @@ def power(odb, saif, spef, scope, work, name):
         groups[group] = float(match.group(4))
     annotated = annotation(text, name)
     estimated = "POWER PARASITICS estimated" in text
-    return groups, annotated, estimated
+    split = power_split(text, groups["Total"], name)
+    return groups, annotated, estimated, split
+
+
+# Cell count and total power of every clock group. The groups must add up to
+# the report's total, so that no cell is lost or counted twice.
+def power_split(text, total, name):
+    if "POWER SPLIT" not in text:
+        raise CheckError(f"no power split in the report of {name}")
+    section = text.split("POWER SPLIT", 1)[1]
+    split = {}
+    for group, count, internal, switching, leakage in re.findall(
+            r"^(\S+)\s+(\d+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s+([-\d.eE+]+)\s*$", section, re.M):
+        split[group] = (int(count), float(internal) + float(switching) + float(leakage))
+    found = sum(power for _, power in split.values())
+    if not split or abs(found - total) > SPLIT_TOLERANCE * max(abs(total), 1e-12):
+        raise CheckError(f"the power split of {name} adds up to {found * 1e3:.4f} mW, "
+                         f"the report to {total * 1e3:.4f} mW")
+    return split
 
 
 def annotation(text, name):
@@ -253,6 +272,82 @@ def annotation(text, name):
 
 def standard_cells(groups):
     return groups["Sequential"] + groups["Combinational"] + groups["Clock"]
+
+
+# ============================================================================
+# Split table
+# ============================================================================
+
+# Rows of the split table as (label, test on the group key). Every key falls
+# in exactly one numbered group.
+def split_rows(split):
+    free_tree = "tree/clk/free/"
+    axi_tree = "tree/axi_clk/free/"
+    leaf_gate_kinds = ("gate_enabled", "gate_clone")
+    roots = sorted(set(key.split("/")[1] for key in split
+                       if key.startswith("tree/") and key.split("/")[2] in ("above", "below")))
+    rows = [
+        ("1 free clk tree", lambda key: key.startswith(free_tree)
+         and key.split("/")[3] not in leaf_gate_kinds),
+        ("  tree buffers", lambda key: key == free_tree + "buffer"),
+        ("  balance gates", lambda key: key == free_tree + "gate_balance"),
+        ("  leaf buffers, balance", lambda key: key == free_tree + "leaf_buffer_balance"),
+        ("  leaf buffers, leaf gate", lambda key: key.startswith(free_tree + "leaf_buffer_")
+         and not key.endswith("_balance")),
+        ("2 axi_clk tree", lambda key: key.startswith(axi_tree)
+         and key.split("/")[3] not in leaf_gate_kinds),
+        ("3 gated branches", lambda key: key.startswith("tree/")
+         and key.split("/")[2] in ("above", "below")),
+    ]
+    for root in roots:
+        rows.append((f"  {root} above and at", lambda key, root=root: key.startswith(f"tree/{root}/above/")))
+        rows.append((f"  {root} below", lambda key, root=root: key.startswith(f"tree/{root}/below/")))
+    rows += [
+        ("4 leaf gates on free clocks", lambda key: key.startswith(("tree/clk/free/", "tree/axi_clk/free/"))
+         and key.split("/")[3] in leaf_gate_kinds),
+        ("  clk, first of an enable", lambda key: key == free_tree + "gate_enabled"),
+        ("  clk, clones", lambda key: key == free_tree + "gate_clone"),
+        ("  axi_clk", lambda key: key.startswith(axi_tree) and key.split("/")[3] in leaf_gate_kinds),
+        ("5 registers", lambda key: key.startswith("registers/")),
+        ("  clk, always clocked", lambda key: key.startswith("registers/clk/clocked/")),
+        ("  clk, behind leaf gates", lambda key: key.startswith("registers/clk/leaf_gated/")),
+        ("  behind root gates", lambda key: key.startswith("registers/") and "/gated/" in key),
+        ("  axi_clk", lambda key: key.startswith("registers/axi_clk/")),
+        ("6 logic", lambda key: key == "logic"),
+        ("7 SRAM macros", lambda key: key.startswith("macros/")),
+    ]
+    return rows
+
+
+def split_table(results):
+    idle_split = results["idle"][5]
+    work_split = results["workload"][5]
+    idle_cells = standard_cells(results["idle"][2])
+    work_cells = standard_cells(results["workload"][2])
+    keys = set(idle_split) | set(work_split)
+    rows = split_rows(idle_split)
+    numbered = [test for label, test in rows if not label.startswith(" ")]
+    orphans = [key for key in keys if sum(1 for test in numbered if test(key)) != 1]
+    if orphans:
+        raise CheckError(f"power groups in no or several rows: {', '.join(sorted(orphans))}")
+
+    lines = ["Power by group (percent of each window's standard-cell power, macros outside it)", "",
+             f"{'group':<34}{'cells':>7}{'idle mW':>10}{'idle %':>8}{'work mW':>10}{'work %':>8}"]
+    for label, test in rows:
+        chosen = [key for key in keys if test(key)]
+        count = sum(max(idle_split.get(key, (0, 0))[0], work_split.get(key, (0, 0))[0]) for key in chosen)
+        idle = sum(idle_split.get(key, (0, 0.0))[1] for key in chosen)
+        work = sum(work_split.get(key, (0, 0.0))[1] for key in chosen)
+        lines.append(f"{label:<34}{count:>7}{idle * 1e3:>10.3f}{idle / idle_cells:>8.1%}"
+                     f"{work * 1e3:>10.3f}{work / work_cells:>8.1%}")
+
+    # Always clocked registers by unit
+    lines += ["", f"{'always clocked registers':<34}{'cells':>7}{'idle mW':>10}{'idle %':>8}"]
+    for key in sorted(key for key in idle_split if "/clocked/" in key):
+        count, idle = idle_split[key]
+        clock, unit = key.split("/")[1], key.split("/")[3]
+        lines.append(f"{'  ' + clock + ' ' + unit:<34}{count:>7}{idle * 1e3:>10.3f}{idle / idle_cells:>8.1%}")
+    return lines
 
 
 # ============================================================================
@@ -298,8 +393,8 @@ def main():
             window_saif(start_file, end_file, saif, ["power_top", "bench", SCOPE])
             start_file.unlink()
             end_file.unlink()
-            groups, annotated, estimated = power(odb, saif, args.spef, SCOPE, work, name)
-            results[name] = (start_ns, end_ns, groups, annotated, estimated)
+            groups, annotated, estimated, split = power(odb, saif, args.spef, SCOPE, work, name)
+            results[name] = (start_ns, end_ns, groups, annotated, estimated, split)
 
         lines.append(f"{'database':<14}{args.odb}")
         lines.append(f"{'parasitics':<14}" + (args.spef if args.spef else
@@ -308,16 +403,18 @@ def main():
         lines.append("")
         lines.append(f"{'window':<10}{'from ns':>12}{'to ns':>12}{'annotated':>11}"
                      f"{'cells mW':>11}{'clock mW':>11}{'macros mW':>11}")
-        for name, (start_ns, end_ns, groups, annotated, _) in results.items():
+        for name, (start_ns, end_ns, groups, annotated, _, _) in results.items():
             lines.append(f"{name:<10}{start_ns:>12.1f}{end_ns:>12.1f}{annotated:>10.1%}"
                          f"{standard_cells(groups) * 1e3:>11.3f}{groups['Clock'] * 1e3:>11.3f}"
                          f"{groups['Macro'] * 1e3:>11.3f}")
         lines.append("")
-        for name, (_, _, _, annotated, _) in results.items():
+        for name, (_, _, _, annotated, _, _) in results.items():
             if annotated < MIN_ANNOTATED:
                 lines.append(f"{'problem':<14}{name}: {annotated:.1%} of pins annotated, "
                              f"{MIN_ANNOTATED:.0%} needed")
                 verdict = "FAIL"
+        lines += split_table(results)
+        lines.append("")
         workload = standard_cells(results["workload"][2])
         idle = standard_cells(results["idle"][2])
         if workload <= 0:
@@ -330,8 +427,8 @@ def main():
 
         if args.selftest:
             try:
-                _, annotated, _ = power(odb, work / "idle.saif", args.spef, "no_such_scope", work,
-                                        "selftest")
+                _, annotated, _, _ = power(odb, work / "idle.saif", args.spef, "no_such_scope", work,
+                                           "selftest")
                 rejected = annotated < MIN_ANNOTATED
                 reason = f"{annotated:.1%} of pins annotated"
             except (CheckError, OSError, ValueError, KeyError) as error:
@@ -342,6 +439,21 @@ def main():
             else:
                 lines.append(f"{'self-test':<14}activity under a wrong scope was accepted")
                 verdict = "FAIL"
+
+            # A split with its largest group left out must not add up
+            text = (work / "power_idle.log").read_text()
+            head, section = text.split("POWER SPLIT", 1)
+            rows = section.strip("\n").split("\n")
+            largest = max(rows, key=lambda row: float(row.split()[-1]) + float(row.split()[-2])
+                          + float(row.split()[-3]))
+            rows.remove(largest)
+            try:
+                power_split(head + "POWER SPLIT\n" + "\n".join(rows) + "\n",
+                            results["idle"][2]["Total"], "selftest")
+                lines.append(f"{'self-test':<14}a power split without {largest.split()[0]} was accepted")
+                verdict = "FAIL"
+            except CheckError as error:
+                lines.append(f"{'self-test':<14}power split with a group left out rejected ({error})")
     except (CheckError, OSError, ValueError, KeyError) as error:
         lines.append(f"{'error':<14}{error}")
         verdict = "FAIL"

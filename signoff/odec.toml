@@ -114,13 +114,3 @@ fails = "bench"
 [[fault]]
 patch = "tests/faults/pending_set_overwritten.patch"
 fails = "bench"
-
-# ============================================================================
-# Goals
-# ============================================================================
-
-# Die outline at RTL freeze: the placed cells and macros fill 46% of a 1.5:1
-# core, inside the floorplan's ring (runs/freeze.rst, scripts/outline.py)
-[[goal]]
-figure = "die_area_um2"
-max    = 3277848

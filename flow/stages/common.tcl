@@ -75,20 +75,51 @@ proc read_kit_libs {{corners slow}} {
 
 # Per-unit values of the platform's correlation on IHP SG13G2. Metal1 gets a
 # tiny positive capacitance because the fitted value is negative.
-proc set_kit_rc {} {
-  set_layer_rc -layer Metal1  -resistance 8.54576e-03 -capacitance 1e-10
-  set_layer_rc -layer Metal2  -resistance 2.53519e-03 -capacitance 1.69121e-04
-  set_layer_rc -layer Metal3  -resistance 1.54329e-03 -capacitance 1.82832e-04
-  set_layer_rc -layer Metal4  -resistance 6.31424e-04 -capacitance 1.66454e-04
-  set_layer_rc -layer Metal5  -resistance 6.84051e-04 -capacitance 8.57431e-05
-  set_layer_rc -via Via1      -resistance 2.0e-3
-  set_layer_rc -via Via2      -resistance 2.0e-3
-  set_layer_rc -via Via3      -resistance 2.0e-3
-  set_layer_rc -via Via4      -resistance 2.0e-3
-  set_layer_rc -via TopVia1   -resistance 0.4e-3
-  set_layer_rc -via TopVia2   -resistance 0.22e-3
-  set_wire_rc -signal         -resistance 2.07259e-03 -capacitance 1.73072e-04
-  set_wire_rc -clock          -resistance 2.48603e-03 -capacitance 1.44812e-04
+array set layer_ohms {
+  Metal1  8.54576e-03
+  Metal2  2.53519e-03
+  Metal3  1.54329e-03
+  Metal4  6.31424e-04
+  Metal5  6.84051e-04
+}
+array set layer_farads {
+  Metal1  1e-10
+  Metal2  1.69121e-04
+  Metal3  1.82832e-04
+  Metal4  1.66454e-04
+  Metal5  8.57431e-05
+}
+
+# Sign-off reads one extraction and scales its capacitance by corner, so the
+# estimates carry the same factors. Without them the slow corner read 12%
+# too little wire load before routing.
+array set corner_cap_scale {
+  slow  1.12
+  typ   1.00
+  fast  0.88
+}
+
+proc set_kit_rc {{corners slow}} {
+  global layer_ohms layer_farads corner_cap_scale
+  foreach corner $corners {
+    set args {}
+    if {[llength $corners] > 1} {
+      set args [list -corner $corner]
+    }
+    set scale $corner_cap_scale($corner)
+    foreach layer [array names layer_ohms] {
+      set_layer_rc -layer $layer -resistance $layer_ohms($layer) \
+        -capacitance [expr {$layer_farads($layer) * $scale}] {*}$args
+    }
+    set_layer_rc -via Via1      -resistance 2.0e-3 {*}$args
+    set_layer_rc -via Via2      -resistance 2.0e-3 {*}$args
+    set_layer_rc -via Via3      -resistance 2.0e-3 {*}$args
+    set_layer_rc -via Via4      -resistance 2.0e-3 {*}$args
+    set_layer_rc -via TopVia1   -resistance 0.4e-3 {*}$args
+    set_layer_rc -via TopVia2   -resistance 0.22e-3 {*}$args
+    set_wire_rc -signal -resistance 2.07259e-03 -capacitance [expr {1.73072e-04 * $scale}] {*}$args
+    set_wire_rc -clock  -resistance 2.48603e-03 -capacitance [expr {1.44812e-04 * $scale}] {*}$args
+  }
 }
 
 # ============================================================================
@@ -131,7 +162,7 @@ proc load_stage {odb {corners slow}} {
   read_db $odb
   read_kit_libs $corners
   read_stage_constraints
-  set_kit_rc
+  set_kit_rc $corners
   set_dont_use $dont_use_cells
 }
 
@@ -139,6 +170,38 @@ proc load_stage {odb {corners slow}} {
 # paths are repaired with the functional ones.
 proc read_stage_constraints {} {
   read_sdc $::env(SDC_FILE)
+}
+
+# Sign-off times mode func with both test inputs low and mode shift with
+# test_mode high, so the stages repair setup in the first and hold in both.
+# The flow constraints keep the core period in either view, which changes
+# no hold check on clk.
+proc functional_view {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
+proc shift_view {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+proc flow_view {} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+
+proc repair_setup {args} {
+  functional_view
+  repair_timing -setup {*}$args
+  flow_view
+}
+
+proc repair_hold {args} {
+  foreach view {functional_view shift_view} {
+    $view
+    repair_timing -hold {*}$args
+  }
+  flow_view
 }
 
 proc write_stage {name} {

@@ -176,6 +176,16 @@ proc is_register_clock {iterm} {
         && [[$iterm getMTerm] getName] in {CLK GATE GATE_N}}
 }
 
+proc register_loads {net} {
+  set registers {}
+  foreach iterm [input_loads $net] {
+    if {[is_register_clock $iterm]} {
+      lappend registers $iterm
+    }
+  }
+  return $registers
+}
+
 # Gate cloning
 set leaf_gates {}
 foreach inst [$block getInsts] {
@@ -185,13 +195,7 @@ foreach inst [$block getInsts] {
 }
 set clone_count 0
 foreach gate $leaf_gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set registers {}
-  foreach iterm [input_loads $output] {
-    if {[is_register_clock $iterm]} {
-      lappend registers $iterm
-    }
-  }
+  set registers [register_loads [[$gate findITerm GCLK] getNet]]
   if {![llength $registers]} {
     continue
   }
@@ -243,13 +247,7 @@ proc balance_gate {net group} {
 
 set balance_count 0
 dict for {branch net} $branch_nets {
-  set registers {}
-  foreach iterm [input_loads $net] {
-    if {[is_register_clock $iterm]} {
-      lappend registers $iterm
-    }
-  }
-  foreach group [groups_by_place $registers $leaf_size $leaf_span] {
+  foreach group [groups_by_place [register_loads $net] $leaf_size $leaf_span] {
     if {[llength $group]} {
       balance_gate $net $group
     }
@@ -260,12 +258,7 @@ dict for {branch net} $branch_nets {
 set leaf_count 0
 foreach gate $leaf_gates {
   set output [[$gate findITerm GCLK] getNet]
-  set registers {}
-  foreach iterm [input_loads $output] {
-    if {[is_register_clock $iterm]} {
-      lappend registers $iterm
-    }
-  }
+  set registers [register_loads $output]
   if {[llength $registers]} {
     split_net $output clock_leaf_$leaf_count {*}[centre_of $registers] $registers sg13g2_buf_4
     incr leaf_count
@@ -608,8 +601,8 @@ report_clock_skew >> $pre_repair
 set hold_margin 0.05
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0.0 -max_utilization 60
-repair_timing -hold -hold_margin $hold_margin -max_utilization 60
+repair_setup -setup_margin 0.0 -max_utilization 60
+repair_hold -hold_margin $hold_margin -max_utilization 60
 
 # repair_timing can leave long chains of rebuffer cells on a side path,
 # so their count goes to the log

@@ -86,30 +86,31 @@ proc worst_slack {delay corner} {
   return [format %.3f [get_property [lindex $paths 0] slack]]
 }
 
-# Setup is judged as in mode func, with the test inputs held at 0, because
-# the flow constraints leave scan_en free and time its fan-out to the gate
-# test pins at the core period. Hold keeps the flow view, which holds the
-# shift paths too.
-proc functional_view {} {
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-
-proc flow_view {} {
-  unset_case_analysis [get_ports {scan_en test_mode}]
-}
-
+# Setup is judged in mode func and hold in modes func and shift, the views
+# that sign-off times. Shift setup runs at 40 ns in sign-off and is not
+# judged here.
 proc slack_record {} {
   global corners
   set record {}
   functional_view
   foreach corner $corners {
-    dict set record setup $corner [worst_slack max $corner]
+    dict set record setup func $corner [worst_slack max $corner]
+    dict set record hold func $corner [worst_slack min $corner]
+  }
+  shift_view
+  foreach corner $corners {
+    dict set record hold shift $corner [worst_slack min $corner]
   }
   flow_view
-  foreach corner $corners {
-    dict set record hold $corner [worst_slack min $corner]
-  }
   return $record
+}
+
+proc worst_of {record kind} {
+  set worst 1e9
+  dict for {mode slacks} [dict get $record $kind] {
+    set worst [tcl::mathfunc::min $worst {*}[dict values $slacks]]
+  }
+  return $worst
 }
 
 # Output ports driven by anything but a buffer
@@ -239,74 +240,101 @@ proc count_markers {report} {
 }
 
 # ============================================================================
-# Hold and antenna ECO
+# Repair rounds
 # ============================================================================
 
-# A margin of 0.03 ns covers the parasitics of the rerouted nets, which
-# the repair cannot see. Parasitics here match sign-off's to the ps.
+# Each round repairs on the extraction of the wires that the round before
+# routed, because the repair cannot see the wires of the nets it changes.
+# A margin of 0.03 ns on hold covers those. Parasitics here match
+# sign-off's to the ps.
 set hold_margin    0.03
+set setup_margin   0.02
+set repair_rounds  3
 set antenna_margin 10
 set antenna_rounds 3
 set drc_report     $reports_dir/fix_drc.rpt
 set route_args     [list -output_drc $drc_report -drc_report_iter_step 10 -verbose 1]
 
-set hold_worst  [tcl::mathfunc::min {*}[dict values [dict get $before hold]]]
-set setup_worst [tcl::mathfunc::min {*}[dict values [dict get $before setup]]]
-set outputs     [unbuffered_outputs]
-utl::info FLW 72 "before: setup $setup_worst ns, hold $hold_worst ns, [llength $outputs] unbuffered outputs"
+set record    $before
+set outputs   [unbuffered_outputs]
+utl::info FLW 72 "before: setup [worst_of $before setup] ns, hold [worst_of $before hold] ns,\
+  [llength $outputs] unbuffered outputs"
 set antenna_nets_left $antenna_before
 set rerouted 0
 set markers  0
 set rounds   0
+set repairs  0
 set origin   [cell_locations]
+set history  {}
+lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
-if {$hold_worst < 0 || $setup_worst < 0 || [llength $outputs] || [llength $antenna_nets_left]} {
+if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $outputs]
+    || [llength $antenna_nets_left]} {
   remove_fillers
   set origin [cell_locations]
+}
 
+while {$repairs < $repair_rounds} {
+  set setup_worst [worst_of $record setup]
+  set hold_worst  [worst_of $record hold]
+  if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $outputs]
+      && ![llength $antenna_nets_left]} {
+    break
+  }
+  set round_origin [cell_locations]
   global_route -start_incremental
 
   # Outputs that switch get a buffer at the pin, and slew and load limits
   # are repaired on the extracted nets
   if {[llength $outputs]} {
     buffer_ports -outputs -buffer_cell sg13g2_buf_2
+    set outputs {}
   }
   repair_design -slew_margin 5 -cap_margin 5
-
   if {$setup_worst < 0} {
-    functional_view
-    repair_timing -setup -setup_margin 0.02 -max_utilization 65
-    flow_view
+    repair_setup -setup_margin $setup_margin -max_utilization 65
   }
   if {$hold_worst < 0} {
-    repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
+    repair_hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
   }
-  place_new_cells $origin
+  place_new_cells $round_origin
   if {[llength $antenna_nets_left]} {
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
   }
-  incr rerouted [destroy_changed_wires $origin $antenna_nets_left]
+  incr rerouted [destroy_changed_wires $round_origin $antenna_nets_left]
   global_route -end_incremental
   detailed_route {*}$route_args
   incr rounds
 
   # Rerouted nets can break the rule again
-  while {$rounds < $antenna_rounds} {
+  for {set pass 1} {$pass < $antenna_rounds} {incr pass} {
     check_antennas -report_file $reports_dir/fix_antennas_route.rpt
     set antenna_nets_left [antenna_nets $reports_dir/fix_antennas_route.rpt]
     if {![llength $antenna_nets_left]} {
       break
     }
-    set round_origin [cell_locations]
+    set pass_origin [cell_locations]
     global_route -start_incremental
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
-    incr rerouted [destroy_changed_wires $round_origin $antenna_nets_left]
+    incr rerouted [destroy_changed_wires $pass_origin $antenna_nets_left]
     global_route -end_incremental
     detailed_route {*}$route_args
     incr rounds
   }
-  set markers [count_markers $drc_report]
+  check_antennas -report_file $reports_dir/fix_antennas_route.rpt
+  set antenna_nets_left [antenna_nets $reports_dir/fix_antennas_route.rpt]
 
+  incr repairs
+  write_db $results_dir/10_fix_round.odb
+  extract_corners $results_dir/10_fix_round.odb round_$repairs
+  set record [slack_record]
+  lappend history [list $repairs [worst_of $record setup] [worst_of $record hold]]
+  utl::info FLW 73 "round $repairs: setup [worst_of $record setup] ns, hold [worst_of $record hold] ns"
+}
+file delete -force $results_dir/10_fix_round.odb
+set markers [count_markers $drc_report]
+
+if {$rounds} {
   filler_placement $fill_cells
   check_placement -verbose
   global_connect
@@ -334,20 +362,20 @@ write_stage 10_fix
 # Results
 # ============================================================================
 
-set after $before
-if {$rounds} {
-  extract_corners $results_dir/10_fix.odb after
-  set after [slack_record]
-}
+set after $record
 check_antennas -report_file $reports_dir/fix_antennas_after.rpt
 set antenna_after [antenna_nets $reports_dir/fix_antennas_after.rpt]
 
-proc json_corners {record kind} {
-  set fields {}
-  dict for {corner slack} [dict get $record $kind] {
-    lappend fields "\"$corner\": $slack"
+proc json_slacks {record kind} {
+  set modes {}
+  dict for {mode slacks} [dict get $record $kind] {
+    set fields {}
+    dict for {corner slack} $slacks {
+      lappend fields "\"$corner\": $slack"
+    }
+    lappend modes "\"$mode\": {[join $fields {, }]}"
   }
-  return "{[join $fields {, }]}"
+  return "{[join $modes {, }]}"
 }
 
 proc json_names {names} {
@@ -357,10 +385,12 @@ proc json_names {names} {
 set record [open $reports_dir/fix.json w]
 puts $record "{"
 puts $record "  \"hold_margin_ns\": $hold_margin,"
-puts $record "  \"hold_slack_before_ns\": [json_corners $before hold],"
-puts $record "  \"hold_slack_after_ns\": [json_corners $after hold],"
-puts $record "  \"setup_slack_before_ns\": [json_corners $before setup],"
-puts $record "  \"setup_slack_after_ns\": [json_corners $after setup],"
+puts $record "  \"setup_margin_ns\": $setup_margin,"
+puts $record "  \"hold_slack_before_ns\": [json_slacks $before hold],"
+puts $record "  \"hold_slack_after_ns\": [json_slacks $after hold],"
+puts $record "  \"setup_slack_before_ns\": [json_slacks $before setup],"
+puts $record "  \"setup_slack_after_ns\": [json_slacks $after setup],"
+puts $record "  \"repair_rounds\": \[[join [lmap entry $history {format {[%d, %s, %s]} {*}$entry}] {, }]\],"
 puts $record "  \"buffers_added\": $buffers,"
 puts $record "  \"diodes_added\": $diodes,"
 puts $record "  \"nets_rerouted\": $rerouted,"
@@ -371,13 +401,12 @@ puts $record "  \"router_markers\": $markers"
 puts $record "}"
 close $record
 
-utl::info FLW 70 "hold [json_corners $after hold], buffers $buffers, diodes $diodes,\
-  antenna nets [llength $antenna_after], router markers $markers"
+utl::info FLW 70 "hold [json_slacks $after hold], setup [json_slacks $after setup],\
+  buffers $buffers, diodes $diodes, antenna nets [llength $antenna_after], router markers $markers"
 
 # Hold repair may use setup slack only down to zero
-foreach corner $corners {
-  set was [dict get $before setup $corner]
-  set now [dict get $after setup $corner]
+dict for {corner was} [dict get $before setup func] {
+  set now [dict get $after setup func $corner]
   if {$now < 0 && $now < $was} {
     utl::error FLW 71 "setup at $corner fell from $was to $now ns"
   }

@@ -135,6 +135,48 @@ foreach bterm [$block getBTerms] {
 }
 utl::info FLW 30 "$port_buffers input ports buffered by insert_buffer"
 
+# ============================================================================
+# SRAM input buffers
+# ============================================================================
+
+# Every SRAM input driven by logic gets a buffer beside its pin. The pins
+# take the SRAM's own slew limit, and a weak driver reaching both macros of
+# a pair across the channel broke it after routing. The buffer also adds
+# hold delay at the data pins, which the early macro clocks need.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set sta_pins [dict create]
+  foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+    dict set sta_pins [get_property $pin lib_pin_name] $pin
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    set name [[$iterm getMTerm] getName]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [string match *CLK $name]} {
+      continue
+    }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [[[$other getInst] getMaster] getName]
+      }
+    }
+    if {$driver eq "" || [string match sg13g2_tie* $driver]} {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    insert_buffer -buffer_cell sg13g2_buf_2 -net [$net getName] \
+      -load_pins [dict get $sta_pins $name] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name sram_buffer -net_name sram_net
+    incr sram_buffers
+  }
+}
+utl::info FLW 31 "$sram_buffers SRAM inputs buffered"
+
 estimate_parasitics -placement
 report_worst_slack -max > $reports_dir/setup_before_repair.rpt
 
@@ -142,10 +184,7 @@ report_worst_slack -max > $reports_dir/setup_before_repair.rpt
 # the buffers come from here.
 repair_design -slew_margin 10 -cap_margin 10
 
-# The fanout repair builds the scan enable as a chain of small buffers,
-# which the flow constraints time at the core period. Timing repair sizes
-# that chain and the worst functional paths before legalization.
-repair_timing -setup -setup_margin 0.0 -max_utilization 60
+repair_setup -setup_margin 0.0 -max_utilization 60
 
 # ============================================================================
 # Detailed placement
@@ -180,7 +219,7 @@ set setup_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
 set setup_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
 
 # Functional view, with both test inputs held low as in the func mode
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+functional_view
 set func_report $reports_dir/timing_placed_func.rpt
 report_worst_slack -max > $func_report
 report_tns >> $func_report
@@ -189,7 +228,7 @@ report_checks -path_delay max -group_path_count 5 -sort_by_slack -fields {slew c
   -format full_clock_expanded >> $func_report
 set func_wns [expr {1e9 * [sta::worst_slack_cmd max]}]
 set func_tns [expr {1e9 * [sta::total_negative_slack_cmd max]}]
-unset_case_analysis [get_ports {scan_en test_mode}]
+flow_view
 
 # ============================================================================
 # Congestion
