@@ -245,9 +245,14 @@ proc balance_gate {net group} {
   incr balance_count
 }
 
+# Registers without a leaf gate are few and scattered, and at the leaf span
+# of 60 um they held under two a balance gate, whose clock pins and leaf
+# buffers ran on while the block idled (0.77 mW on route_03). Their groups
+# may span 150 um, which costs a few ps inside the leaf.
+set balance_span  150
 set balance_count 0
 dict for {branch net} $branch_nets {
-  foreach group [groups_by_place [register_loads $net] $leaf_size $leaf_span] {
+  foreach group [groups_by_place [register_loads $net] $leaf_size $balance_span] {
     if {[llength $group]} {
       balance_gate $net $group
     }
