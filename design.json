@@ -72,7 +72,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=idle",
+      "+test=idle +then=gating",
       "+test=noiseless",
       "+test=frames +seed=2",
       "+test=noise78",

@@ -278,6 +278,14 @@ unless a decode read is held (section 2.9). Its last read, at address
 ``block_free`` pulses in the next cycle, which returns block *t*-1 to the
 writer.
 
+A pass whose start conditions are first met in cycle *k* issues its first read
+in cycle *k* + 1. The engine sits behind the context's root gate and requests
+its clock only from cycle *k* (section 5.3). When the context was idle in cycle
+*k* - 1, with no step of its layer in ACS cycles 1 to 4 (section 2.6) and no
+traceback read issued in cycle *k* - 2 or *k* - 1, the gate is closed at the
+end of cycle *k* and the first read is issued in cycle *k* + 2. Every later
+read and bit of the pass moves with it.
+
 The survivor address of the first step of each frame is recorded per context
 when that step is written. Each decode read compares its address with the
 record when the read is issued, and a match clears the record and gives the
@@ -572,6 +580,11 @@ u_cw_buf                      RM_IHPSG13_2P_256x32_c2_bm_bist   Codeword buffer,
 Port A of the codeword buffer writes the incoming bytes and, between them, the
 corrections. Port B reads the packets out.
 
+Every SRAM input driven by logic (address, data, bit mask and enables) gets
+its own ``sg13g2_buf_2`` beside the pin in the placement stage. The pins take
+the SRAM's own slew limit (0.595 ns at the slow corner), which a shared
+driver of both macros of a pair broke after routing.
+
 5 Clocks, resets and modes
 ==========================
 
@@ -666,11 +679,16 @@ every register clock pin has the same depth below the root gates:
   A leaf gate whose registers do not fit one leaf is cloned, with the same
   enable and test enable, once for each further leaf.
 * Registers with no leaf gate get a balance gate of the same cell with its
-  enable tied high, which matches the delay of a leaf gate.
+  enable tied high, which matches the delay of a leaf gate. These registers
+  are few and scattered, so a balance leaf may span 150 um.
 * The SRAM clock pins hang on the tree above the gates and are clocked
-  about 0.3 ns early, which their read paths use.
+  early, which their read paths use.
 * Branches whose mean arrival at the gates is early get buffer stages at
   their root.
+* After global routing, every leaf gate and SRAM clock pin whose earliest
+  sink lies more than 0.58 ns below the latest sink, on the global-route
+  parasitics at the slow corner, gets pad stages (``sg13g2_buf_2``) in
+  front of its clock pin.
 
 The delay of ``sg13g2_slgcp_1`` doubles from one load to seven, so a gate
 always drives exactly one leaf buffer.
@@ -693,6 +711,16 @@ with aligned edges. ``scan_en`` is left free, so that the shift paths and the
 functional paths, which ``func`` covers at a shorter period. In ``func`` the
 scan ports keep a 2.0 ns budget, because the chains make their paths real at
 the core clock too.
+
+With ``test_mode`` at 1 and ``scan_en`` at 0 the block decodes as in ``func``
+at the functional clock periods. The root clock gates are open throughout,
+while the leaf gates and the bit-order gates still follow their enables. A
+traceback pass that waits one cycle for its closed gate in ``func`` (section
+2.8) therefore starts one cycle earlier, and the packets completed by its bytes
+can leave one cycle earlier. Decoded data, packet order and the registers are
+the same as in ``func``. Each reset input reaches its flops directly, so the
+internal reset asserts as the input falls and releases as it rises, and
+``sb_ready`` rises at the first ``clk`` edge after ``rst_n`` rises.
 
 6 Unit boundaries
 =================
@@ -883,3 +911,111 @@ not in the chains and have no test access.
 
 The chain order changes with every placement and is written out by the scan
 stage. The shift simulation through every chain has not been run yet.
+
+9 Late changes
+==============
+
+9.1 Context issue priority (ECO 1)
+----------------------------------
+
+In the ECO 1 revision a layer whose input buffer is more than three-quarters
+full is served ahead of the round robin of section 2.4. The fullest buffer is
+then drained first, before it stops ``sb_ready`` for every layer.
+
+A layer is *urgent* in a cycle when its fill count (``FILL``, section 2.2) is
+above 12 and it could take a step in that cycle under section 2.4, the free
+cycle after a step aside. It is then used, has a complete step, may write its
+next survivor step and is not restarting. At the end of every cycle the first urgent layer after the
+layer issued last, in the order A, B, C, is registered as the *priority
+layer*. In the next cycle the issue logic searches for a layer to issue from
+the priority layer onwards, instead of from the layer after the one issued
+last. With no urgent layer nothing is registered and the search is that of
+section 2.4. A step issued by priority becomes the layer issued last, like
+any other step.
+
+The fill count is therefore sampled in the cycle before the issue decision.
+With 32 ACS units that cycle is the free cycle after a step or a cycle with
+no step, so the pops of all earlier steps are counted. A beat written at the
+end of the sampling cycle counts from the next decision. The rules give the
+issue order below.
+
+=====================================  ================================================================
+Case                                   Issue order
+=====================================  ================================================================
+No layer urgent                        Round robin of section 2.4
+One layer urgent                       That layer takes every step it can, one in two cycles, until its
+                                       fill count is sampled at 12 or less
+Two or three layers urgent             The urgent layers take turns in the order A, B, C, starting after
+                                       the layer issued last. The other layers wait
+Priority layer restarted, or without   The search goes on to the layers after it, as in section 2.4
+a complete step, in the decision
+cycle
+Urgent layer sampled at 12 or less     Round robin of section 2.4 from the next decision, starting after
+                                       the layer issued last, which is normally the layer that has just
+                                       reached the mark
+=====================================  ================================================================
+
+The priority only moves the start of the search. A step is issued in every
+cycle in which the round robin alone would issue one, so the array is as busy
+as in the base revision and the peak of 60.95 Mbit/s is unchanged. A layer at
+or below the mark waits while another layer stays urgent, so its wait is no
+longer bounded by the four cycles of section 3.2. A layer whose own beats keep
+arriving becomes urgent at 13 beats and takes its turn. Only the last steps of
+a layer whose input has paused can wait longer, until the urgent layers reach
+the mark.
+
+The change lies in the issue logic (``u_trellis.u_issue``), in front of the
+registered context select. Its parts are listed below.
+
+=============  ====================================================================
+Part           Description
+=============  ====================================================================
+Register       ``priority_pick[1:0]`` (0 none, 1 A, 2 B, 3 C). Two flops on the
+               free-running ``clk``, loaded in every cycle with no enable, cleared
+               by the synchronized core reset. A restart needs no action, because
+               a restarting layer is not urgent
+Logic          Three compares of a fill count with 12, the urgent terms, a
+               three-way round-robin pick and the select of the search start
+Timing         The pick is registered, and the search-start select works from
+               registers in parallel with the step-ready logic, so the path from
+               the fill counts through the grant to the buffer pop gains no level
+=============  ====================================================================
+
+9.2 Transport error indicator (ECO 2)
+-------------------------------------
+
+Revision eco2 marks uncorrectable packets in their own header. While the
+control bit ``TEI_EN`` is set, a packet delivered with ``ts_error`` high has
+bit 7 of its second byte set, which is the transport error indicator of the
+MPEG-2 transport stream header. The bit is ORed into the byte, so a received
+1 is never cleared, and corrected and error-free packets leave as in the base
+revision. The register bit, the packet on which a write takes effect and the
+effect of each reset are given in *ODEC Interface Specification*, section
+5.2.
+
+``TEI_EN`` is one flop on ``axi_clk`` in the register file (``tei_enable`` in
+``odec_regs``), cleared by the AXI reset only. The packet output reads it as a
+level, as the core reads the layer enables of ``CTRL`` (section 5.1), over a
+synchronous path of one core cycle with no synchronizer and no core register.
+It is read at the ``clk`` edge that loads the packet's second byte into the TS
+output register. ``ts_start`` still holds the first byte's flag at that edge,
+so the mark needs no byte count. The added logic is listed below.
+
+==========================  ===========  ======================================================
+Logic                       Clock        Function
+==========================  ===========  ======================================================
+``tei_enable`` flop         ``axi_clk``  Loaded from ``s_axi_wdata[3]`` by a ``CTRL`` write
+``CTRL`` read data, bit 3   ``axi_clk``  Returns ``tei_enable``
+Mark                        ``clk``      ``ts_start`` AND the packet's error flag AND
+                                         ``tei_enable``, ORed into bit 7 of the byte loaded
+                                         into ``ts_data``
+==========================  ===========  ======================================================
+
+The mark joins the next-state logic of ``ts_data[7]``, which keeps its leaf
+clock gate (enabled by the byte load). The next value of ``tei_enable`` is
+ANDed with the internal AXI reset. The term changes nothing, because the flop
+is held in reset whenever it is low, but it stops synthesis from deriving an
+enable from the ``CTRL`` write strobe. That strobe already enables the three
+layer-enable flops, and a fourth flop on it would get a new leaf clock gate,
+which the frozen clock tree cannot take. ``tei_enable`` is therefore a plain
+flop on a free-running ``axi_clk`` leaf.
