@@ -72,6 +72,7 @@ PLACED_ODB := $(PNR_DIR)/6_placed.odb
 include flow/stages.mk
 include flow/views.mk
 include flow/checks.mk
+include flow/eco.mk
 
 $(PNR_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST)
 
@@ -103,4 +104,5 @@ early:
 SIGNOFF_ARGS ?=
 
 signoff: final views
-	status=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; exit $$status
+	status=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; \
+	  $(MAKE) eco-signoff || status=1; exit $$status

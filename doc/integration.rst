@@ -62,10 +62,12 @@ routed database, GDS and views and runs sign-off and the project checks.
 ------------------
 
 ``make views`` builds the hand-off views from the routed database
-``build/odec/pnr/final.odb`` into ``build/odec/views/``. Each OpenROAD run is
-a make rule of its own with its log under ``build/odec/views/logs/``.
-``PNR_DIR`` and ``VIEWS_DIR`` select another routed database and output
-folder, as a late-change revision needs. The views are listed below.
+``build/odec/pnr/final.odb`` into ``build/odec/views/``, and those of each
+late-change revision from ``build/eco1/pnr/final.odb`` and
+``build/eco2/pnr/final.odb`` into ``build/eco1/views/`` and
+``build/eco2/views/``, with the same file names. Each OpenROAD run is a make
+rule of its own with its log under the views folder's ``logs/``. The views
+are listed below.
 
 ======================  =================================  ===================  ==============================================
 File                    Content                            Corner               Made by
@@ -244,8 +246,9 @@ The block is signed off against a static drop of 3% of the supply on each
 rail at the workload's power, fed at its TopMetal2 pins. Drops at the two
 levels add, so the 3% limit is shared between them, and the parent must leave
 this block its share. The drop of the parent's grid up to these pins plus the
-block's own drop must stay within the chip's limit. The block's drop and its
-power at the workload, and its idle power, have not been measured yet.
+block's own drop must stay within the chip's limit. The block's drop, its
+power at the workload and its idle power are given for each revision in
+section 11.
 
 8 Test
 ======
@@ -272,7 +275,8 @@ chain 339. The chains are stitched by location. Their order changes with
 every placement and is taken from the scan chain order file of the build.
 The first stage of each reset synchronizer sits on its chain just ahead of
 its second stage. The SRAM macros are not on the chains and have no test
-access. The shift simulation through every chain has not been run yet.
+access. The project's scan-shift check shifts a pattern through every chain
+of each revision's final netlist.
 
 9 Macros
 ========

@@ -187,7 +187,8 @@ Register      Bits    Name           Description
 CTRL          0       LAYER_A_EN     Layer A may be used. Sampled at each ``sb_frame`` beat
 CTRL          1       LAYER_B_EN     Layer B may be used
 CTRL          2       LAYER_C_EN     Layer C may be used
-CTRL          3       reserved       Kept for transport-error-indicator marking, reads 0
+CTRL          3       TEI_EN         Revision eco2 only (section 5.2). Reserved in the base
+                                     and eco1 revisions, reads 0
 CTRL          31:4    reserved       Kept for later changes
 STATUS        2:0     LAYER_USED     Used set under the current frame word, bit 0 for A
 STATUS        3       FRAME_SEEN     An ``sb_frame`` beat was taken since the core reset
@@ -307,3 +308,56 @@ After the internal reset ends, a request held on the inputs from the first
 because the ready registers follow the request of the cycle before (section
 2.4). Core events are counted from those whose pulse starts at or after the
 ``axi_clk`` edge that releases the internal reset.
+
+5 Late changes
+==============
+
+5.1 Context issue priority (ECO 1)
+----------------------------------
+
+The ECO 1 revision adds no port, register or field, and ``ID`` keeps its
+value. It changes only the order in which the layers take trellis steps
+(*ODEC Specification*, section 9.1). At the ports this is seen in the fill
+counts of ``FILL``, in the cycles in which ``sb_ready`` is low, and in the
+order in which codewords of different layers complete, which section 3.4
+leaves free for verification. When every used layer runs at rate 1/2, each
+step takes exactly one beat, so ``FILL`` and ``sb_ready`` follow cycle by cycle
+from the beats taken, the ready rule of *ODEC Specification*, section 2.2,
+and the issue rules.
+
+5.2 Transport error indicator (ECO 2)
+-------------------------------------
+
+Revision eco2 adds the control bit below. In the base and eco1 revisions the
+bit is reserved and reads 0. The reset value of ``CTRL`` stays 0x00000007, and
+in this revision bit 3 of ``s_axi_wdata`` is read.
+
+======  ========  ====  ======  ======  ======  =====  ================================================
+Offset  Register  Bit   Name    Access  Domain  Reset  Description
+======  ========  ====  ======  ======  ======  =====  ================================================
+0x004   CTRL      3     TEI_EN  RW      AXI     0      Uncorrectable packets leave with bit 7 of their
+                                                       second byte set
+======  ========  ====  ======  ======  ======  =====  ================================================
+
+While ``TEI_EN`` is 1, every packet delivered with ``ts_error`` high has bit 7
+of its second byte (the transport error indicator) set on ``ts_data``. The bit
+is ORed in and never cleared. Packets with ``ts_error`` low, and every other
+byte, are delivered as in the base revision.
+
+The packet output samples ``TEI_EN`` once per packet, at the ``clk`` edge that
+puts the packet's second byte on ``ts_data`` (the edge after which
+``ts_valid`` is first high with that byte). A write acts at the ``axi_clk``
+edge of its transfer, *W*, which is the edge at which ``s_axi_bvalid`` rises.
+A packet whose second byte is put on ``ts_data`` at *W* or earlier takes the
+old value, and a packet whose second byte is put there at a later edge takes
+the new one. With ``ts_ready`` high, the second byte follows the first by one
+cycle, so a write takes effect from the first packet whose first byte is put
+on ``ts_data`` at *W* or later.
+
+An AXI reset clears ``TEI_EN`` at the edge at which the internal AXI reset
+asserts (section 4). Packets whose second byte is put on ``ts_data`` after
+that edge are not marked until the bit is written 1 again, and a read of
+``CTRL`` in the first cycle after the reset ends returns 0x00000007. A core
+reset leaves ``TEI_EN`` as it is. A read of ``CTRL`` during a core reset or in
+the first cycle after it ends returns the bit as written, and uncorrectable
+packets are marked again as soon as decoding restarts.

@@ -891,8 +891,8 @@ Metal5 over each SRAM     2.00         24.00          6.00         Crosses the S
 
 Vias join Metal1 to TopMetal1, TopMetal1 to TopMetal2, and Metal4 to Metal5 to
 TopMetal1 over the SRAMs. The Metal5 straps are narrow and sparse because
-signals cross the survivor column on Metal5. Static IR drop has not been
-analysed yet.
+signals cross the survivor column on Metal5. The static drop at the workload's
+power is given in the README with the run that measured it.
 
 8 Test
 ======
@@ -910,7 +910,8 @@ that flop's output already carries its functional loads. The SRAM macros are
 not in the chains and have no test access.
 
 The chain order changes with every placement and is written out by the scan
-stage. The shift simulation through every chain has not been run yet.
+stage. The project's scan-shift check shifts a pattern through every chain of
+the final netlist.
 
 9 Late changes
 ==============
@@ -925,13 +926,13 @@ then drained first, before it stops ``sb_ready`` for every layer.
 A layer is *urgent* in a cycle when its fill count (``FILL``, section 2.2) is
 above 12 and it could take a step in that cycle under section 2.4, the free
 cycle after a step aside. It is then used, has a complete step, may write its
-next survivor step and is not restarting. At the end of every cycle the first urgent layer after the
-layer issued last, in the order A, B, C, is registered as the *priority
-layer*. In the next cycle the issue logic searches for a layer to issue from
-the priority layer onwards, instead of from the layer after the one issued
-last. With no urgent layer nothing is registered and the search is that of
-section 2.4. A step issued by priority becomes the layer issued last, like
-any other step.
+next survivor step and is not restarting. At the end of every cycle the first
+urgent layer after the layer issued last, in the order A, B, C, is registered
+as the *priority layer*. In the next cycle the issue logic searches for a
+layer to issue from the priority layer onwards, instead of from the layer
+after the one issued last. With no urgent layer nothing is registered and the
+search is that of section 2.4. A step issued by priority becomes the layer
+issued last, like any other step.
 
 The fill count is therefore sampled in the cycle before the issue decision.
 With 32 ACS units that cycle is the free cycle after a step or a cycle with
@@ -947,9 +948,9 @@ One layer urgent                       That layer takes every step it can, one i
                                        fill count is sampled at 12 or less
 Two or three layers urgent             The urgent layers take turns in the order A, B, C, starting after
                                        the layer issued last. The other layers wait
-Priority layer restarted, or without   The search goes on to the layers after it, as in section 2.4
-a complete step, in the decision
-cycle
+Priority layer cannot take the step    The priority layer is restarting or has no complete step in the
+                                       decision cycle. The search goes on to the layers after it, as in
+                                       section 2.4
 Urgent layer sampled at 12 or less     Round robin of section 2.4 from the next decision, starting after
                                        the layer issued last, which is normally the layer that has just
                                        reached the mark
@@ -957,7 +958,8 @@ Urgent layer sampled at 12 or less     Round robin of section 2.4 from the next 
 
 The priority only moves the start of the search. A step is issued in every
 cycle in which the round robin alone would issue one, so the array is as busy
-as in the base revision and the peak of 60.95 Mbit/s is unchanged. A layer at
+as in the base revision and the peak of 60.95 Mbit/s is unchanged. The
+sustained workload of the testbench still measures 60.95 Mbit/s. A layer at
 or below the mark waits while another layer stays urgent, so its wait is no
 longer bounded by the four cycles of section 3.2. A layer whose own beats keep
 arriving becomes urgent at 13 beats and takes its turn. Only the last steps of

@@ -569,6 +569,29 @@ def packets_by_layer(results):
     return layers
 
 # ============================================================================
+# Transport error indicator (revision eco2)
+# ============================================================================
+
+CTRL_TEI_EN = 0x8
+
+
+def mark_error_indicator(results, ctrl, eco2=False):
+    """Set bit 7 of byte 1 of every uncorrectable packet while CTRL.TEI_EN is 1.
+
+    The RTL samples the bit once per packet, at its second byte. The model has
+    no time, so the bit holds one value for the whole run.
+    """
+    if not eco2 or not ctrl & CTRL_TEI_EN:
+        return results
+    for result in results:
+        for packet in result.packets:
+            if packet["error"]:
+                data = list(packet["data"])
+                data[1] |= 0x80
+                packet["data"] = data
+    return results
+
+# ============================================================================
 # Case files
 # ============================================================================
 
