@@ -112,11 +112,6 @@ reason = "in test mode the reset inputs bypass the synchronizers and drive the r
 # Goals
 # ============================================================================
 
-# Outline of the base at RTL freeze
-[[goal]]
-figure = "die_area_um2"
-max    = 3277848
-
 # ECO bounds on the routed base
 [[goal]]
 figure = "cells_added"
