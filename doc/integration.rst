@@ -326,9 +326,16 @@ Change   Function                                                            Reg
          of ``CTRL``
 =======  ==================================================================  ===========================
 
-The base RTL already brings the fill counts of the input buffers to the
-ports of the issue unit, and ``CTRL`` bit 3 is reserved for the second
-change. Three square regions of 140 um are kept at about 30% cell density, one
+Each change is a patch in ``eco/`` (RTL and testbench), specified in the
+ODEC Specification, section 9, and the ODEC Interface Specification, section
+5. ``make eco1`` and ``make eco2`` apply it to a copy of the tree, synthesize
+the copy with the base's script, patch the base's routed database and route
+the change, so that either revision can be shipped alone. Each revision has
+its own sign-off configuration (``signoff/odec_eco1.toml``,
+``signoff/odec_eco2.toml``) with the base's limits, a frozen clock tree, pins
+and outline, and goals of at most 150 cells added and 300 moved. The base RTL
+already brings the fill counts of the input buffers to the ports of the issue
+unit, and ``CTRL`` bit 3 is reserved in the base for the second change. Three square regions of 140 um are kept at about 30% cell density, one
 on the context issue logic, one on the packet output and one on the register
 file, so that the new cells can be placed beside the logic that they change.
 Every leaf of the clock tree holds at most seven registers, so each region
@@ -337,3 +344,45 @@ packet output and ``axi_clk`` leaves by the register file. The clock-tree
 stage records them in ``reports/clock_leaves.json``. The first change alters only the order
 in which layers are decoded, not the packets of any layer. The second changes
 the data of uncorrectable packets only while software sets the new bit.
+
+11 Revisions
+============
+
+Three revisions are delivered: the base and the two late changes, each
+patched into the base's routed database. Their figures are given below with
+the run that made each. Timing is sign-off's worst slack over the paths of
+each mode, with the extracted parasitics of the routed block. IR drop is
+sign-off's static drop at the workload's power, fed at the TopMetal2 pins.
+Clock figures are the project's clock check at the slow corner, and the idle
+ratio is the project's idle-power check at the typical corner. The SRAMs are
+timed on the kit's slow, typical and fast views, so no figure rests on a
+typical-only model. Macro power in the workload comes from their Liberty
+views, which sign-off reads as they are.
+
+==============================  ==================  ==================  ==================
+Figure                          Base (route_04)     ECO 1 (eco_01)      ECO 2 (eco_01)
+==============================  ==================  ==================  ==================
+WNS func, slow                  0.373 ns            0.289 ns            0.373 ns          
+Hold func, slow                 0.144 ns            0.144 ns            0.144 ns          
+WNS func, typical               1.993 ns            1.993 ns            1.993 ns          
+Hold func, typical              0.087 ns            0.087 ns            0.086 ns          
+WNS func, fast                  2.711 ns            2.711 ns            2.711 ns          
+Hold func, fast                 0.029 ns            0.029 ns            0.029 ns          
+WNS shift, slow                 3.723 ns            2.939 ns            3.724 ns          
+Hold shift, slow                0.144 ns            0.144 ns            0.144 ns          
+WNS shift, typical              5.442 ns            5.004 ns            5.442 ns          
+Hold shift, typical             0.087 ns            0.087 ns            0.086 ns          
+WNS shift, fast                 6.435 ns            6.193 ns            6.436 ns          
+Hold shift, fast                0.029 ns            0.029 ns            0.029 ns          
+IR drop, VDD                    0.14%               0.14%               0.14%             
+Workload power                  33.49 mW            33.52 mW            33.49 mW          
+Idle ratio                      15.63%              15.65%              15.64%            
+Skew, slow                      0.693 ns            0.692 ns            0.693 ns          
+Insertion delay, slow           2.772 ns            2.771 ns            2.771 ns          
+Cells added / moved                                 84 / 1              33 / 0            
+==============================  ==================  ==================  ==================
+
+TNS is 0 in every mode and corner of the three revisions, since no path
+fails. The base's clock figures at typical and fast are 1.742 and 1.191 ns
+of insertion and 0.392 and 0.264 ns of skew. The DRC of the two ECO
+revisions was not run.

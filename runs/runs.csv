@@ -5,3 +5,7 @@ place_01,2026-12-20,29d467b,placed,0.193,0.000,,0,,642249,37077
 route_01,2026-12-20,be696c0 RTL,signoff,-0.083,-0.083,-0.385,0,0,,30213
 route_02,2026-12-20,cc1052c,signoff,0.182,0.000,-0.009,0,,,30213
 route_03,2026-12-21,504d4ab+8d80b49,signoff,-0.061,-0.121,0.031,0,0,781941,29926
+route_04,2026-12-21,99dfb3d,signoff,0.373,0.000,0.029,0,0,784316,29926
+clock_01,2026-12-21,route_04 database,post-route trial,0.347,0.000,0.020,0,,,29926
+eco1_01,2026-12-21,0b69ece on route_04,signoff without drc,0.289,0.000,0.029,0,,784910,30147
+eco2_01,2026-12-21,0b69ece on route_04,signoff without drc,0.373,0.000,0.029,0,,784545,30387

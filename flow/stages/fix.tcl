@@ -240,6 +240,211 @@ proc count_markers {report} {
 }
 
 # ============================================================================
+# Clock balance on the extraction
+# ============================================================================
+
+# The tree stage balanced its branches on placement parasitics and the
+# global-route stage padded the early pins on its estimate, which still left
+# the routed clock 0.07 ns over its insertion limit and 0.09 ns over its skew
+# limit (route_04). Here the routed arrivals at the slow corner decide. A
+# branch whose latest sink is later than the insertion target loses stages
+# of its root delay chain, and then every leaf gate or macro clock pin whose
+# earliest sink lies more than the window below the latest sink gets pad
+# stages. The arrivals carry the constraints' late derate of 5%, so the
+# target and window stand for about 2.50 and 0.50 ns without derate, which
+# leaves room for the late changes.
+set insertion_target 2.62
+set skew_window      0.52
+set clock_pad_ns     0.09
+set clock_pad_master [[ord::get_db] findMaster sg13g2_buf_2]
+
+proc sink_arrival {pin} {
+  set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
+  if {$path eq "NULL"} {
+    return ""
+  }
+  sta::time_sta_ui [$path arrival]
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+# Leaf gate clock pin above a register, or the macro clock pin itself
+proc clock_pad_point {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return $iterm
+  }
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {[[$driver getMaster] getName] eq "sg13g2_slgcp_1"} {
+      return [$driver findITerm CLK]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# Root delay chain above a sink, as the list of its stage instances
+proc delay_stages_above {iterm} {
+  set stages {}
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      break
+    }
+    if {[regexp {_delay_\d+_\d+$} [$driver getName]]} {
+      set stages [linsert $stages 0 $driver]
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      set input [$driver findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      break
+    }
+    set net [$input getNet]
+  }
+  return $stages
+}
+
+proc clock_sinks {} {
+  set block [ord::get_db_block]
+  set sinks [sta::all_registers -clock_pins]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      foreach pin [get_pins -of_objects [get_cells [$inst getName]]] {
+        if {[string match *CLK [get_property $pin lib_pin_name]]} {
+          lappend sinks $pin
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+functional_view
+report_worst_slack -max
+set sink_arrivals [dict create]
+set chain_latest  [dict create]
+set chain_of_sink [dict create]
+foreach pin [clock_sinks] {
+  set arrival [sink_arrival $pin]
+  if {$arrival eq ""} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  dict set sink_arrivals $iterm $arrival
+  set chain [delay_stages_above $iterm]
+  dict set chain_of_sink $iterm $chain
+  if {[llength $chain]} {
+    if {![dict exists $chain_latest $chain] || $arrival > [dict get $chain_latest $chain]} {
+      dict set chain_latest $chain $arrival
+    }
+  }
+}
+
+# Stages come off the end of a chain, each worth its own measured delay
+set chain_cut     [dict create]
+set removed_count 0
+dict for {chain latest} $chain_latest {
+  set cut 0.0
+  set removed {}
+  foreach stage [lreverse $chain] {
+    if {$latest - $cut <= $insertion_target} {
+      break
+    }
+    set delay [expr {[sink_arrival [get_pins [$stage getName]/X]] - [sink_arrival [get_pins [$stage getName]/A]]}]
+    set cut [expr {$cut + $delay}]
+    lappend removed $stage
+  }
+  dict set chain_cut $chain [list $cut $removed]
+  incr removed_count [llength $removed]
+  utl::info FLW 74 [format "chain %s: latest %.3f ns, %d stages off, %.3f ns" \
+    [[lindex $chain 0] getName] $latest [llength $removed] $cut]
+}
+
+set latest_after 0.0
+set point_earliest [dict create]
+dict for {iterm arrival} $sink_arrivals {
+  set chain [dict get $chain_of_sink $iterm]
+  if {[dict exists $chain_cut $chain]} {
+    set arrival [expr {$arrival - [lindex [dict get $chain_cut $chain] 0]}]
+  }
+  set latest_after [expr {max($latest_after, $arrival)}]
+  set point [clock_pad_point $iterm]
+  if {$point eq ""} {
+    continue
+  }
+  if {![dict exists $point_earliest $point] || $arrival < [dict get $point_earliest $point]} {
+    dict set point_earliest $point $arrival
+  }
+}
+set clock_pads [dict create]
+dict for {point arrival} $point_earliest {
+  set stages [expr {int(ceil(($latest_after - $skew_window - $arrival) / $clock_pad_ns))}]
+  if {$stages > 0} {
+    dict set clock_pads $point $stages
+  }
+}
+flow_view
+utl::info FLW 75 [format "clock on extraction: latest %.3f ns after %d stages off, %d pins to pad" \
+  $latest_after $removed_count [dict size $clock_pads]]
+
+# Edits of the first repair round, made after its cell snapshot so that
+# the changed clock nets are routed again
+proc apply_clock_edits {} {
+  global chain_cut clock_pads clock_pad_master
+  set block [ord::get_db_block]
+  set rerouted_nets {}
+  dict for {chain entry} $chain_cut {
+    foreach stage [lindex $entry 1] {
+      set input  [[$stage findITerm A] getNet]
+      set output [[$stage findITerm X] getNet]
+      foreach iterm [$output getITerms] {
+        if {$iterm ne [$stage findITerm X]} {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $stage
+      odb::dbNet_destroy $output
+      lappend rerouted_nets [$input getName]
+    }
+  }
+  set count 0
+  dict for {point stages} $clock_pads {
+    lassign [$point getAvgXY] found x y
+    for {set k 0} {$k < $stages} {incr k} {
+      set name clock_fix_pad_${count}_$k
+      set buffer [odb::dbInst_create $block $clock_pad_master $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      $output setSigType CLOCK
+      set input [$point getNet]
+      $point disconnect
+      $point connect $output
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm X] connect $output
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+    }
+    incr count
+  }
+  return $rerouted_nets
+}
+set clock_edits [expr {$removed_count + [dict size $clock_pads]}]
+
+# ============================================================================
 # Repair rounds
 # ============================================================================
 
@@ -269,7 +474,7 @@ set history  {}
 lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
 if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $outputs]
-    || [llength $antenna_nets_left]} {
+    || [llength $antenna_nets_left] || $clock_edits} {
   remove_fillers
   set origin [cell_locations]
 }
@@ -278,11 +483,16 @@ while {$repairs < $repair_rounds} {
   set setup_worst [worst_of $record setup]
   set hold_worst  [worst_of $record hold]
   if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $outputs]
-      && ![llength $antenna_nets_left]} {
+      && ![llength $antenna_nets_left] && !$clock_edits} {
     break
   }
   set round_origin [cell_locations]
   global_route -start_incremental
+  set clock_nets_changed {}
+  if {$clock_edits} {
+    set clock_nets_changed [apply_clock_edits]
+    set clock_edits 0
+  }
 
   # Outputs that switch get a buffer at the pin, and slew and load limits
   # are repaired on the extracted nets
@@ -301,7 +511,7 @@ while {$repairs < $repair_rounds} {
   if {[llength $antenna_nets_left]} {
     repair_antennas $diode_cell -iterations 1 -ratio_margin $antenna_margin
   }
-  incr rerouted [destroy_changed_wires $round_origin $antenna_nets_left]
+  incr rerouted [destroy_changed_wires $round_origin [concat $antenna_nets_left $clock_nets_changed]]
   global_route -end_incremental
   detailed_route {*}$route_args
   incr rounds
