@@ -103,6 +103,18 @@ early:
 # SIGNOFF_ARGS=--record renews runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-signoff: final views
-	status=0; $(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; $(MAKE) -k checks || status=1; \
-	  $(MAKE) eco-signoff || status=1; exit $$status
+# The base's sign-off and own checks start once its views are built, while
+# the late changes are patched into its routed database; each revision's
+# sign-off and checks start once its own views are built. A sign-off run
+# takes SIGNOFF_CORES cores, and the drc check's longest deck (about an hour
+# on one core) sets the pace, so the three runs go side by side. Every job
+# runs to its end (-k), and make fails if any of them failed.
+SIGNOFF_JOBS  ?= 6
+SIGNOFF_CORES ?= 5
+
+.PHONY: signoff-odec
+signoff-odec: final $(VIEWS)
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+
+signoff:
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-odec checks eco-signoff

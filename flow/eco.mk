@@ -36,13 +36,9 @@ eco-views: $(addprefix views-,$(ECO_REVISIONS))
 eco-checks: $(addprefix checks-,$(ECO_REVISIONS))
 views: eco-views
 
-# Sign-off and own checks of every revision, each run to its end
-eco-signoff: eco-views
-	status=0; \
-	for rev in $(ECO_REVISIONS); do \
-	  $(SIGNOFF) run signoff/odec_$$rev.toml $(SIGNOFF_ARGS) || status=1; \
-	  $(MAKE) --no-print-directory -k checks-$$rev || status=1; \
-	done; exit $$status
+# Sign-off and own checks of every revision; under make -k each runs to its
+# end whatever the others give
+eco-signoff: $(foreach rev,$(ECO_REVISIONS),signoff-$(rev) checks-$(rev))
 
 # $(1): results folder, $(2): patched tree
 eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
@@ -170,7 +166,7 @@ check-layout-$(1): check-floorplan-selftest $(ECO_BUILD)/$(1)/pnr/final.odb
 checks-$(1): xcheck-$(1) scan-shift-$(1) idle-power-$(1) clock-check-$(1) check-layout-$(1)
 
 signoff-$(1): views-$(1)
-	$$(SIGNOFF) run signoff/odec_$(1).toml $$(SIGNOFF_ARGS)
+	$$(SIGNOFF) run signoff/odec_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS)
 
 endef
 

@@ -428,6 +428,53 @@ while {$changed} {
   }
 }
 utl::info FLW 43 "$split_count clock buffers added for the fanout limit"
+
+# ============================================================================
+# Free-running tap trees
+# ============================================================================
+
+# The clk branch outside the root gates and the axi_clk branch keep running
+# while every layer is idle. In the idle-power split of route_04 the tap
+# trees of the free clk branch took 1.68 of the 5.01 mW idle, half of it
+# the internal power of sg13g2_buf_8. Their last level, the buffers that
+# drive gates and leaf buffers but no other buffer, therefore becomes
+# sg13g2_buf_4. On route_04's routed database that swap took 0.43 mW off
+# the idle power and made the free branch's latest sink 0.18 ns later at
+# the slow corner, with no slew miss; the branch balance below and the
+# post-route balance take up the delay. H-tree and trunk buffers stay.
+proc free_tap_leaves {net} {
+  set found {}
+  foreach iterm [input_loads $net] {
+    set inst [$iterm getInst]
+    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm X] getNet]
+    set below [free_tap_leaves $output]
+    set drives_buffer 0
+    foreach load [input_loads $output] {
+      if {[string match sg13g2_buf_* [[[$load getInst] getMaster] getName]]} {
+        set drives_buffer 1
+      }
+    }
+    if {!$drives_buffer && [lsearch -exact $::trunk_places [$inst getName]] < 0
+        && [[$inst getMaster] getName] eq "sg13g2_buf_8"} {
+      lappend found $inst
+    }
+    set found [concat $found $below]
+  }
+  return $found
+}
+
+set tap_leaves {}
+foreach key {clk_free axi_clk} {
+  set tap_leaves [concat $tap_leaves [free_tap_leaves [dict get $branch_nets $key]]]
+}
+set small [[ord::get_db] findMaster sg13g2_buf_4]
+foreach inst $tap_leaves {
+  $inst swapMaster $small
+}
+utl::info FLW 76 "[llength $tap_leaves] last-level tap buffers of the free clk and axi_clk branches to sg13g2_buf_4"
 detailed_placement
 
 # ============================================================================

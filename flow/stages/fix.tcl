@@ -354,14 +354,28 @@ foreach pin [clock_sinks] {
   }
 }
 
-# Stages come off the end of a chain, each worth its own measured delay
+# Stages come off the end of a chain, each worth its own measured delay,
+# but no further than the latest sink that no chain can move. A chain cut
+# below that gains no insertion delay and leaves its branch early, and the
+# pads then needed on the free branches run while the decoder is idle: on
+# route_04, a cut to the target (clock_01) moved the free clk branch 0.33 ns
+# and padded 229 of its leaf gates, where a cut to the gated branches'
+# latest sink moves it 0.17 ns and pads about 20.
+set chain_floor $insertion_target
+dict for {iterm arrival} $sink_arrivals {
+  if {![llength [dict get $chain_of_sink $iterm]]} {
+    set chain_floor [expr {max($chain_floor, $arrival)}]
+  }
+}
+utl::info FLW 77 [format "chains cut to %.3f ns, the latest sink without a chain or the target" \
+  $chain_floor]
 set chain_cut     [dict create]
 set removed_count 0
 dict for {chain latest} $chain_latest {
   set cut 0.0
   set removed {}
   foreach stage [lreverse $chain] {
-    if {$latest - $cut <= $insertion_target} {
+    if {$latest - $cut <= $chain_floor} {
       break
     }
     set delay [expr {[sink_arrival [get_pins [$stage getName]/X]] - [sink_arrival [get_pins [$stage getName]/A]]}]
