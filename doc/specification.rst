@@ -456,7 +456,9 @@ Burst of one layer at one beat a cycle, rate 1/2, drained  about 30 beats before
 at one step in two cycles                                  ``sb_ready`` falls
 Stall of a layer's steps covered at 57 Mbit/s, rate 1/2    16 / 0.47 = about 34 cycles
 (0.47 beat a cycle)
-Round-robin wait of a layer between its steps              at most 4 cycles
+Round-robin wait of a layer between its steps              at most 4 cycles (base; the
+                                                           first late change lifts it,
+                                                           section 9.1)
 Priority threshold of the first late change                12 beats (three-quarters)
 =========================================================  ==============================
 
@@ -674,6 +676,11 @@ every register clock pin has the same depth below the root gates:
 * Each root gate, the free ``clk`` branch and ``axi_clk`` gets an H-tree of
   four levels from the core centre, with equal wires to up to sixteen taps.
   The tree builder joins the gates of each tap's region.
+* On the free ``clk`` branch and on ``axi_clk``, which run while the decoder
+  is idle, the last level of the tree builder's buffers (those that drive
+  gates but no other buffer) is ``sg13g2_buf_4`` instead of ``sg13g2_buf_8``,
+  to cut the idle standard-cell power, which the requirements bound at
+  15% of full load.
 * Every register sits behind one clock gate and one leaf buffer
   (``sg13g2_buf_4``), with at most seven registers within 60 um on a leaf.
   A leaf gate whose registers do not fit one leaf is cloned, with the same
@@ -689,6 +696,13 @@ every register clock pin has the same depth below the root gates:
   sink lies more than 0.58 ns below the latest sink, on the global-route
   parasitics at the slow corner, gets pad stages (``sg13g2_buf_2``) in
   front of its clock pin.
+* After detailed routing, on the extraction at the slow corner, a root
+  delay chain whose branch ends later than the insertion target loses
+  stages, but only down to the latest sink of the branches without a chain;
+  then every leaf gate and SRAM clock pin whose earliest sink lies more than
+  the window below the latest sink gets pad stages. Pads on the free
+  branches run while idle, so the chains are not cut further than the
+  gated branches allow.
 
 The delay of ``sg13g2_slgcp_1`` doubles from one load to seven, so a gate
 always drives exactly one leaf buffer.
