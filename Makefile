@@ -30,7 +30,10 @@ DESIGN_JSON ?= design.json
 RTL_FILES    = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(DESIGN_JSON))
 
 # $(1): folder of the run's results, logs and reports
-orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's synthesis rule names the netlist and the SDC as two targets of
+# one recipe, so under make -j it runs twice at once into one folder; -j1
+# keeps it to one run.
+orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   DESIGN_JSON=$(abspath $(DESIGN_JSON)) \
   WORK_HOME=$(CURDIR)/$(1) \

@@ -41,7 +41,10 @@ views: eco-views
 eco-signoff: $(foreach rev,$(ECO_REVISIONS),signoff-$(rev) checks-$(rev))
 
 # $(1): results folder, $(2): patched tree
-eco_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+# The flow's synthesis rule names the netlist and the SDC as two targets of
+# one recipe, so under make -j it runs twice at once into one folder; -j1
+# keeps it to one run.
+eco_orfs = $(MAKE) --no-print-directory -j1 -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/$(2)/flow/config.mk \
   DESIGN_JSON=$(CURDIR)/$(2)/design.json \
   WORK_HOME=$(CURDIR)/$(1) \
