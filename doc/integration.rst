@@ -18,16 +18,17 @@ Decoder: Specification* and its ports and registers in *ODEC Interface
 Specification*. These notes give what the parent level needs to place,
 supply, time and test the block.
 
-The outline follows from the netlist at each floorplan run. The first
-placement gave the figures below.
+The outline was fixed at the RTL freeze and may not grow past the goal
+of the locked limits, 3,277,848 um2 (2,210.46 x 1,482.88 um). The placement
+stage of run route_05 gave the figures below.
 
 ==========================  ==========================================
 Figure                      Value
 ==========================  ==========================================
-Die                         2,197.44 x 1,474.20 um
-Core                        2,177.28 x 1,451.52 um at (10.08, 11.34)
-Utilization as placed       46.69%
-Cells as placed             37,077
+Die                         2,195.52 x 1,474.20 um, 3,236,636 um2
+Core                        2,175.36 x 1,451.52 um at (10.08, 11.34)
+Utilization as placed       46.82%
+Cells as placed             37,312
 SRAM macros                 9, 833,306 um2
 ==========================  ==========================================
 

@@ -36,8 +36,9 @@ Die                     2,210.46 x 1,482.88  2,195.52 x 1,474.20
 Die area                3,277,848 um2        3,236,636 um2
 ======================  ===================  ===================
 
-The outline at 46% is the goal on ``die_area_um2`` in
-``signoff/odec.toml`` (at most 3,277,848 um2). The drawn core is 0.7% narrower
+The outline at 46% stands as the goal on ``die_area_um2`` in the locked
+limits of the specification (at most 3,277,848 um2), which the project's
+sign-off configuration includes. The drawn core is 0.7% narrower
 and 0.6% lower, because the floorplan stage sizes it from the synthesized
 area before scan flops and port buffers are added, so the placed design fills
 it to 46.6%.
