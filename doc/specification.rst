@@ -702,7 +702,10 @@ every register clock pin has the same depth below the root gates:
   then every leaf gate and SRAM clock pin whose earliest sink lies more than
   the window below the latest sink gets pad stages. Pads on the free
   branches run while idle, so the chains are not cut further than the
-  gated branches allow.
+  gated branches allow. After each repair round, a last-level tap buffer of
+  ``sg13g2_buf_4`` above a sink later than about 2.62 ns (2.75 ns with the
+  late derate) gets ``sg13g2_buf_8`` back, which leaves 80 ps under the
+  insertion limit for the sinks that the late changes add to frozen leaves.
 
 The delay of ``sg13g2_slgcp_1`` doubles from one load to seven, so a gate
 always drives exactly one leaf buffer.

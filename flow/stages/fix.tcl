@@ -318,6 +318,23 @@ proc delay_stages_above {iterm} {
   return $stages
 }
 
+# Tree buffer that drives a leaf gate or macro clock pin, above the pad
+# stages of the tree, global-route and post-route stages
+proc tap_buffer_above {point} {
+  set net [$point getNet]
+  while {$net ne "NULL"} {
+    set driver [net_driver $net]
+    if {$driver eq ""} {
+      return ""
+    }
+    if {![regexp {^clock_(grt_|fix_)?pad_} [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
 proc clock_sinks {} {
   set block [ord::get_db_block]
   set sinks [sta::all_registers -clock_pins]
@@ -415,10 +432,54 @@ flow_view
 utl::info FLW 75 [format "clock on extraction: latest %.3f ns after %d stages off, %d pins to pad" \
   $latest_after $removed_count [dict size $clock_pads]]
 
-# Edits of the first repair round, made after its cell snapshot so that
-# the changed clock nets are routed again
+# After a repair round, on its extraction: the latest sink, and the
+# last-level tree buffers of sg13g2_buf_4 above sinks later than a limit.
+# The tree stage made those buffers of the free clk and
+# axi_clk branches sg13g2_buf_4 for idle power; on route_05 that left the
+# leaf gates of layer A's input buffer, about 390 um from their tap, at 2.715 ns
+# against 2.7 ns, once the root chain had no stage left to cut. A buffer
+# above a sink later than the tap limit gets sg13g2_buf_8 back. The limit of
+# 2.75 ns with the late derate stands for about 2.62 ns without it, 80 ps
+# under the specification's 2.7 ns, for the late changes' sinks on frozen
+# leaves (1 ps on route_04). It lies above the insertion target, because
+# each buffer given back costs about 4 uW of idle power, and route_05's idle
+# ratio was 14.87% against 15%.
+set tap_late_limit 2.75
+
+proc late_tap_buffers {} {
+  global tap_late_limit
+  functional_view
+  set latest 0.0
+  set taps [dict create]
+  foreach pin [clock_sinks] {
+    set arrival [sink_arrival $pin]
+    if {$arrival eq ""} {
+      continue
+    }
+    set latest [expr {max($latest, $arrival)}]
+    if {$arrival <= $tap_late_limit} {
+      continue
+    }
+    set point [clock_pad_point [sta::sta_to_db_pin $pin]]
+    if {$point eq ""} {
+      continue
+    }
+    set tap [tap_buffer_above $point]
+    if {$tap ne "" && [[$tap getMaster] getName] eq "sg13g2_buf_4"} {
+      dict set taps [$tap getName] $tap
+    }
+  }
+  flow_view
+  return [list $latest [dict values $taps]]
+}
+set upsize_taps {}
+set tap_master [[ord::get_db] findMaster sg13g2_buf_8]
+
+# Edits of a repair round, made after its cell snapshot so that the changed
+# clock nets are routed again: the chain cuts and pads of the first round,
+# and the tap buffers that a round's extraction found late
 proc apply_clock_edits {} {
-  global chain_cut clock_pads clock_pad_master
+  global chain_cut clock_pads clock_pad_master upsize_taps tap_master
   set block [ord::get_db_block]
   set rerouted_nets {}
   dict for {chain entry} $chain_cut {
@@ -454,6 +515,12 @@ proc apply_clock_edits {} {
     }
     incr count
   }
+  foreach tap $upsize_taps {
+    $tap swapMaster $tap_master
+  }
+  set chain_cut   [dict create]
+  set clock_pads  [dict create]
+  set upsize_taps {}
   return $rerouted_nets
 }
 set clock_edits [expr {$removed_count + [dict size $clock_pads]}]
@@ -485,6 +552,7 @@ set rounds   0
 set repairs  0
 set origin   [cell_locations]
 set history  {}
+set clock_history {}
 lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
 if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $outputs]
@@ -503,6 +571,7 @@ while {$repairs < $repair_rounds} {
   set round_origin [cell_locations]
   global_route -start_incremental
   set clock_nets_changed {}
+  set taps_resized [llength $upsize_taps]
   if {$clock_edits} {
     set clock_nets_changed [apply_clock_edits]
     set clock_edits 0
@@ -518,7 +587,10 @@ while {$repairs < $repair_rounds} {
   if {$setup_worst < 0} {
     repair_setup -setup_margin $setup_margin -max_utilization 65
   }
-  if {$hold_worst < 0} {
+  # Tap buffers given back sg13g2_buf_8 clock their leaves earlier, which
+  # the round's record cannot show, so hold is repaired on their wires as
+  # extracted, with the new drive
+  if {$hold_worst < 0 || $taps_resized} {
     repair_hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
   }
   place_new_cells $round_origin
@@ -554,6 +626,11 @@ while {$repairs < $repair_rounds} {
   set record [slack_record]
   lappend history [list $repairs [worst_of $record setup] [worst_of $record hold]]
   utl::info FLW 73 "round $repairs: setup [worst_of $record setup] ns, hold [worst_of $record hold] ns"
+  lassign [late_tap_buffers] clock_latest upsize_taps
+  lappend clock_history [list $repairs $clock_latest [llength $upsize_taps]]
+  utl::info FLW 78 [format "round %d: latest clock sink %.3f ns, %d tap buffers to sg13g2_buf_8" \
+    $repairs $clock_latest [llength $upsize_taps]]
+  set clock_edits [llength $upsize_taps]
 }
 file delete -force $results_dir/10_fix_round.odb
 set markers [count_markers $drc_report]
@@ -615,6 +692,7 @@ puts $record "  \"hold_slack_after_ns\": [json_slacks $after hold],"
 puts $record "  \"setup_slack_before_ns\": [json_slacks $before setup],"
 puts $record "  \"setup_slack_after_ns\": [json_slacks $after setup],"
 puts $record "  \"repair_rounds\": \[[join [lmap entry $history {format {[%d, %s, %s]} {*}$entry}] {, }]\],"
+puts $record "  \"clock_rounds\": \[[join [lmap entry $clock_history {format {[%d, %.3f, %d]} {*}$entry}] {, }]\],"
 puts $record "  \"buffers_added\": $buffers,"
 puts $record "  \"diodes_added\": $diodes,"
 puts $record "  \"nets_rerouted\": $rerouted,"
