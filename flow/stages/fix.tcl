@@ -449,6 +449,8 @@ set tap_late_limit 2.75
 proc late_tap_buffers {} {
   global tap_late_limit
   functional_view
+  # Arrivals are read only after a timing update, which the report makes
+  report_worst_slack -max
   set latest 0.0
   set taps [dict create]
   foreach pin [clock_sinks] {
