@@ -472,6 +472,9 @@ proc late_tap_buffers {} {
     }
   }
   flow_view
+  if {$latest <= 0} {
+    utl::error FLW 79 "no clock arrival read on the round's extraction"
+  }
   return [list $latest [dict values $taps]]
 }
 set upsize_taps {}
