@@ -9,3 +9,4 @@ route_04,2026-12-21,99dfb3d,signoff,0.373,0.000,0.029,0,0,784316,29926
 clock_01,2026-12-21,route_04 database,post-route trial,0.347,0.000,0.020,0,,,29926
 eco1_01,2026-12-21,0b69ece on route_04,signoff without drc,0.289,0.000,0.029,0,,784910,30147
 eco2_01,2026-12-21,0b69ece on route_04,signoff without drc,0.373,0.000,0.029,0,,784545,30387
+route_05,2026-12-21,1346fae,signoff stopped in drc (flow figures),0.278,0.000,0.019,0,,,29926
