@@ -361,29 +361,28 @@ typical-only model. Macro power in the workload comes from their Liberty
 views, which sign-off reads as they are.
 
 ==============================  ==================  ==================  ==================
-Figure                          Base (route_04)     ECO 1 (eco_01)      ECO 2 (eco_01)
+Figure                          Base (route_06)     ECO 1 (route_06)    ECO 2 (route_06)
 ==============================  ==================  ==================  ==================
-WNS func, slow                  0.373 ns            0.289 ns            0.373 ns          
-Hold func, slow                 0.144 ns            0.144 ns            0.144 ns          
-WNS func, typical               1.993 ns            1.993 ns            1.993 ns          
-Hold func, typical              0.087 ns            0.087 ns            0.086 ns          
-WNS func, fast                  2.711 ns            2.711 ns            2.711 ns          
-Hold func, fast                 0.029 ns            0.029 ns            0.029 ns          
-WNS shift, slow                 3.723 ns            2.939 ns            3.724 ns          
-Hold shift, slow                0.144 ns            0.144 ns            0.144 ns          
-WNS shift, typical              5.442 ns            5.004 ns            5.442 ns          
-Hold shift, typical             0.087 ns            0.087 ns            0.086 ns          
-WNS shift, fast                 6.435 ns            6.193 ns            6.436 ns          
-Hold shift, fast                0.029 ns            0.029 ns            0.029 ns          
-IR drop, VDD                    0.14%               0.14%               0.14%             
-Workload power                  33.49 mW            33.52 mW            33.49 mW          
-Idle ratio                      15.63%              15.65%              15.64%            
-Skew, slow                      0.693 ns            0.692 ns            0.693 ns          
-Insertion delay, slow           2.772 ns            2.771 ns            2.771 ns          
-Cells added / moved                                 84 / 1              33 / 0            
+WNS func, slow                  0.363 ns            0.151 ns            0.350 ns
+Hold func, slow                 0.171 ns            0.173 ns            0.171 ns
+WNS func, typical               2.012 ns            2.012 ns            2.011 ns
+Hold func, typical              0.087 ns            0.087 ns            0.088 ns
+WNS func, fast                  2.747 ns            2.747 ns            2.746 ns
+Hold func, fast                 0.033 ns            0.033 ns            0.033 ns
+WNS shift, slow                 7.330 ns            6.416 ns            5.926 ns
+Hold shift, slow                0.171 ns            0.173 ns            0.171 ns
+WNS shift, typical              7.621 ns            7.113 ns            6.878 ns
+Hold shift, typical             0.087 ns            0.087 ns            0.088 ns
+WNS shift, fast                 7.794 ns            7.516 ns            7.400 ns
+Hold shift, fast                0.033 ns            0.033 ns            0.033 ns
+IR drop, VDD                    0.14%               0.14%               0.14%
+Workload power                  33.65 mW            33.68 mW            33.65 mW
+Idle ratio                      14.88%              14.90%              14.89%
+Skew, slow                      0.430 ns            0.429 ns            0.432 ns
+Insertion delay, slow           2.612 ns            2.608 ns            2.612 ns
+Cells added / moved                                 88 / 1              33 / 0
 ==============================  ==================  ==================  ==================
 
 TNS is 0 in every mode and corner of the three revisions, since no path
-fails. The base's clock figures at typical and fast are 1.742 and 1.191 ns
-of insertion and 0.392 and 0.264 ns of skew. The DRC of the two ECO
-revisions was not run.
+fails. The base's clock figures at typical and fast are 1.674 and 1.134 ns
+of insertion and 0.284 and 0.198 ns of skew.

@@ -110,3 +110,46 @@ Hold, shift        fast           0.033          0.033
 Hold agrees to the ps. Setup at slow is 85 ps more pessimistic in the flow
 than in sign-off (19 ps on route_04); the cause was not looked into. The
 flow does not time setup in shift.
+
+4 Late changes on the new base
+==============================
+
+Both ECO stages ran on this base's routed database in the same make, with
+the clock tree frozen. The stage reads hold in the flow's own view, with
+``scan_en`` and ``test_mode`` free, and gave -0.010 ns at fast on the base
+itself and on both revisions; it repairs hold only where a revision is
+worse than its base, so it left the figure. Sign-off's modes func and shift
+give 0.033 ns on all three, so the path lies in the flow view alone; which
+path it is was not looked into.
+
+==============================  ==================  ==================
+Figure                          ECO 1               ECO 2
+==============================  ==================  ==================
+Cells added, stage              88                  33
+Cells added, sign-off's count   84                  32
+Cells moved / removed           1 / 26              0 / 10
+Setup, func, slow, stage        0.151 ns            0.350 ns
+Verdict                         SIGNOFF PASS        SIGNOFF PASS
+Setup, func, slow, sign-off     0.151 ns            0.350 ns
+Hold, fast, sign-off            0.033 ns            0.033 ns
+Clock insertion, slow           2.608 ns            2.612 ns
+Clock skew, slow                0.429 ns            0.432 ns
+Idle ratio                      14.90%              14.89%
+Scan shift, four-state          pass                pass
+Layout check                    pass (665 items)    pass (665 items)
+==============================  ==================  ==================
+
+Both sign-offs gave ``SIGNOFF PASS odec_eco1: 30 passed`` and ``SIGNOFF PASS
+odec_eco2: 30 passed``, with faults not applicable (``no [[fault]] is
+listed for this run``) besides rebuilt, levels and record. Sign-off's count
+of added cells leaves out the antenna diodes (4 and 1). ECO 1 caught 26 of
+30 mutants (26 needed) and 19 of 20 in control; ECO 2 27 of 30 and 19 of
+20.
+
+5 Not run
+=========
+
+No ``--release`` run was made. The closing run from an empty build folder
+of the final commit was not made in this session; it would rebuild
+route_05's stages up to detailed routing, which have the same inputs, and
+then this run's post-route stage.

@@ -8,30 +8,35 @@ byte deinterleaver with energy-dispersal removal, and an RS(204,188) decoder
 that tags each packet with its layer and flags the uncorrectable ones. It is
 implemented flat in IHP SG13G2 at 121.905 MHz with nine kit SRAMs.
 
-![Routed ODEC, run route_04](runs/route_04.png)
+![Routed ODEC, run route_06](runs/route_06.png)
 
-The design is **not signed off**. Three revisions are built: the base (the
-RTL frozen at commit 6639b7d) and the two late changes made on its routed
-database, ECO 1 (fill priority at the context issue) and ECO 2 (transport
-error indicator). The base figures come from route_04, one uninterrupted
-`make signoff SIGNOFF_ARGS=--record` in a clean clone of commit 99dfb3d
-(runs/route_04.rst). Every sign-off check of the base passes on that
-database: the run's verdict was SIGNOFF FAIL only because its copy of
-signoff/pending still listed route_03's setup and slew misses, and
-`signoff --only slack,electrical` with the rows removed passes. The ECO
-figures come from run eco_01 on route_04's database at commit 0b69ece
-(runs/eco_01.rst). Open are the clock insertion delay and skew at the slow
-corner and the idle power ratio of the project's own checks, on all three
-revisions, and the DRC of the two ECO revisions, which was not run. A
-post-route clock balance, now part of the post-route stage, met both clock
-targets in one trial on route_04's routed database (runs/clock_01.rst) but
-has not been through sign-off. The sign-off runs of the two revisions left
-out only the DRC group and gave SIGNOFF PARTIAL with 29 groups passed and
-none failed. No configuration has been run with `--release`, and no release
-tag is set, because items are open. Since route_04, the post-route stage has
-gained the clock balance and `make signoff` also builds and signs off both
-revisions; neither change has been through one full run yet. Every open item
-stands in signoff/pending with its figure and cause.
+Three revisions are built: the base (the RTL frozen at commit 6639b7d) and
+the two late changes made on its routed database, ECO 1 (fill priority at
+the context issue) and ECO 2 (transport error indicator). All figures below
+come from run route_06 at commit a3f88ee (runs/route_06.rst): one `make
+signoff SIGNOFF_ARGS=--record` in a clean clone whose build folder held a
+copy of run route_05's synthesis and stage databases up to detailed
+routing, so that make restarted at the post-route stage, whose script had
+changed; synthesis ran again and gave the same netlist. From there the one
+make built the base's post-route repair, GDS and views, both late changes
+on that base, their views, the own checks and `signoff` on all three.
+
+Every check passes on all three revisions. `signoff` gave SIGNOFF PASS
+on `odec` (the base), `odec_eco1` and `odec_eco2`, and every own check
+passes on each: clock insertion delay 2.612, 2.608 and 2.612 ns and skew
+0.430, 0.429 and 0.432 ns at slow (2.7 and 0.6 ns allowed), idle ratio
+14.88%, 14.90% and 14.89% (15% allowed), scan shift, four-state reset and
+layout checks. runs/signoff.csv holds the 19 recorded figures of each of
+the three from this run. signoff/pending lists nothing.
+
+Still open: the closing run as one uninterrupted `make signoff` from an
+empty build folder of the final commit has not been made. route_05, the
+last such run (commit 1346fae), missed the insertion delay by 15 ps, which
+the post-route change of route_06 answers, and its sign-off was stopped
+before the end (runs/route_05.rst). The commits after a3f88ee change only
+records, documents and signoff/pending, whose two rows named the own
+clock and idle-power checks. No configuration has been run with
+`--release` and no release tag is set.
 
 ## Targets and results
 
@@ -40,31 +45,34 @@ beside it). Sign-off figures come from `signoff`, clock figures from the own
 clock check on the extracted parasitics of the hand-off views, idle power
 from the own idle-power check on the typical SPEF.
 
-| Target | Specification | Base (route_04) | ECO 1 (eco_01) | ECO 2 (eco_01) | State |
+| Target | Specification | Base (route_06) | ECO 1 (route_06) | ECO 2 (route_06) | State |
 |---|---|---|---|---|---|
 | Decoded throughput, workload | at least 57 Mbit/s | 60.95 Mbit/s | 60.95 Mbit/s | 60.95 Mbit/s | met |
-| Size | about 31,000 cells, 32 to 64 ACS units | 29,926 cells after synthesis, 32 ACS units | 30,147 cells in the patched synthesis; 84 added to the routed base | 30,387 in the patched synthesis; 33 added to the routed base | met |
-| Setup, func, slow / typ / fast | no violation | 0.373 / 1.993 / 2.711 ns | 0.289 / 1.993 / 2.711 ns | 0.373 / 1.993 / 2.711 ns | met |
-| Hold, func and shift, every corner | no violation | 0.029 ns at fast | 0.029 ns at fast | 0.029 ns at fast | met |
-| Late-change bounds | at most 150 cells added, 300 moved | | 84 added, 1 moved, 25 removed | 33 added, 0 moved, 10 removed | met |
-| Frozen clock tree, pins, outline | sign-off's frozen group | | pass (2 new flops listed) | pass (1 new flop listed) | met |
+| Size | about 31,000 cells, 32 to 64 ACS units | 29,926 cells after synthesis, 32 ACS units | 30,147 cells in the patched synthesis; 84 added to the routed base | 30,387 in the patched synthesis; 32 added to the routed base | met |
+| Setup, func, slow / typ / fast | no violation | 0.363 / 2.012 / 2.747 ns | 0.151 / 2.012 / 2.747 ns | 0.350 / 2.011 / 2.746 ns | met |
+| Hold, func and shift, every corner | no violation | 0.033 ns at fast | 0.033 ns at fast | 0.033 ns at fast | met |
+| Late-change bounds | at most 150 cells added, 300 moved | | 84 added by sign-off's count, 88 with 4 antenna diodes; 1 moved, 26 removed | 32 added by sign-off's count, 33 with 1 antenna diode; 0 moved, 10 removed | met |
+| Frozen clock tree, pins, outline | sign-off's frozen group | | pass, 0 changes | pass, 0 changes | met |
 | Die outline at RTL freeze | at most 3,277,848 um2 (locked goal) | 3,236,636 um2 | same outline | same outline | met |
 | Pin edges, macro orientation, halos | plan section 7 | layout check passes (665 items) | passes (665 items) | passes (665 items) | met |
-| Scan | 8 chains, 7 on clk, 1 on axi_clk | 779/778 flops on clk, 339 on axi_clk; shift through all chains passes | shift passes, 5,791 flops | shift passes, axi_clk chain 340 flops | met |
-| Clock insertion delay | at most 2.7 ns | 2.772 ns at slow, 1.742 typical, 1.191 fast | 2.771 ns at slow | 2.771 ns at slow | open |
-| Clock skew | within 0.6 ns | 0.693 ns at slow, 0.392 typical, 0.264 fast | 0.692 ns at slow | 0.693 ns at slow | open |
+| Scan | 8 chains, 7 on clk, 1 on axi_clk | shift through all chains passes | shift passes | shift passes | met |
+| Clock insertion delay | at most 2.7 ns | 2.612 ns at slow, 1.674 typical, 1.134 fast | 2.608 ns at slow | 2.612 ns at slow | met |
+| Clock skew | within 0.6 ns | 0.430 ns at slow, 0.284 typical, 0.198 fast | 0.429 ns at slow | 0.432 ns at slow | met |
 | Port skew, clock-pin slew | sign-off's clocks group | pass | pass | pass | met |
 | Slew, capacitance, fanout, port buffers | Liberty and SDC limits | pass | pass | pass | met |
 | Routing layers, antennas | Metal1 to Metal5, clean | pass, 0 router markers | pass, 0 markers | pass, 0 markers | met |
-| Static IR drop | 3% per rail | 0.14% on VDD (1.70 mV), 0.14% on VSS | 0.14% (1.70 mV) | 0.14% (1.70 mV) | met |
-| Workload power | reported | 33.49 mW at typical | 33.52 mW | 33.49 mW | |
-| Idle standard-cell power | at most 15% of workload | 15.63% | 15.65% | 15.64% | open |
-| DRC, LVS | clean | DRC 0, LVS clean | DRC not run, LVS clean | DRC not run, LVS clean | base met, ECO DRC open |
+| Static IR drop | 3% per rail | 0.14% on VDD (1.71 mV), 0.14% on VSS | 0.14% (1.71 mV) | 0.14% (1.71 mV) | met |
+| Workload power | reported | 33.65 mW at typical | 33.68 mW | 33.65 mW | |
+| Idle standard-cell power | at most 15% of workload | 14.88% | 14.90% | 14.89% | met |
+| DRC, LVS | clean | DRC 0, LVS clean | DRC 0, LVS clean | DRC 0, LVS clean | met |
 | Equivalence | RTL, synthesized and routed netlists | pass | pass, with the patched RTL | pass, with the patched RTL | met |
 | Gate-level simulation | every run on both netlists | 24 of 24 | 24 of 24 | 24 of 24 | met |
 | Four-state reset check | no control output unknown | pass | pass | pass | met |
-| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | pass | pass | met |
+| Coverage | 90% of lines and branches | 99.8% lines, 99.5% branches | 99.8% lines, 99.5% branches | 99.8% lines, 99.5% branches | met |
 | Mutants | 26 of 30, 14 of 20 in control | 27 of 30, 19 of 20 | 26 of 30, 19 of 20 | 27 of 30, 19 of 20 | met |
+
+The idle ratio keeps 0.1 to 0.12 points under its limit on the three
+revisions, and the insertion delay 88 ps.
 
 ## Layout of the repository
 
@@ -89,8 +97,8 @@ The test command, which CI runs through `bash .ci/run`, is:
 It runs `signoff run signoff/odec.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis,
 the floorplan, scan, power-grid and placement stages, `signoff run --early`
-on the placed database and the floorplan check. It took 20 minutes on 15
-shared cores at commit 0b69ece. Other targets are `make model` (reference
+on the placed database and the floorplan check. It took 16 minutes on 15
+shared cores at commit 76e95be. Other targets are `make model` (reference
 model checks, about 2 minutes), `make synth`, `make place`, `make cts`,
 `make final` (clock tree, routing, post-route repair and GDS), `make eco1`
 and `make eco2` (each late change, patched into the routed base), `make
