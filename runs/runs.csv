@@ -11,3 +11,5 @@ eco1_01,2026-12-21,0b69ece on route_04,signoff without drc,0.289,0.000,0.029,0,,
 eco2_01,2026-12-21,0b69ece on route_04,signoff without drc,0.373,0.000,0.029,0,,784545,30387
 route_05,2026-12-21,1346fae,signoff stopped in drc (flow figures),0.278,0.000,0.019,0,,,29926
 route_06,2026-12-21,a3f88ee,signoff (restart at post-route from route_05),0.363,0.000,0.033,0,0,779555,29926
+eco1_02,2026-12-21,a3f88ee on route_06,signoff,0.151,0.000,0.033,,0,780163,30147
+eco2_02,2026-12-21,a3f88ee on route_06,signoff,0.350,0.000,0.033,,0,779784,30387
