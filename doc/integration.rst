@@ -20,7 +20,7 @@ supply, time and test the block.
 
 The outline was fixed at the RTL freeze and may not grow past the goal
 of the locked limits, 3,277,848 um2 (2,210.46 x 1,482.88 um). The placement
-stage of run route_05 gave the figures below.
+stage of run route_07 gave the figures below.
 
 ==========================  ==========================================
 Figure                      Value
@@ -361,7 +361,7 @@ typical-only model. Macro power in the workload comes from their Liberty
 views, which sign-off reads as they are.
 
 ==============================  ==================  ==================  ==================
-Figure                          Base (route_06)     ECO 1 (route_06)    ECO 2 (route_06)
+Figure                          Base (route_07)     ECO 1 (route_07)    ECO 2 (route_07)
 ==============================  ==================  ==================  ==================
 WNS func, slow                  0.363 ns            0.151 ns            0.350 ns
 Hold func, slow                 0.171 ns            0.173 ns            0.171 ns

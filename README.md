@@ -8,35 +8,29 @@ byte deinterleaver with energy-dispersal removal, and an RS(204,188) decoder
 that tags each packet with its layer and flags the uncorrectable ones. It is
 implemented flat in IHP SG13G2 at 121.905 MHz with nine kit SRAMs.
 
-![Routed ODEC, run route_06](runs/route_06.png)
+![Routed ODEC, run route_07](runs/route_07.png)
 
 Three revisions are built: the base (the RTL frozen at commit 6639b7d) and
 the two late changes made on its routed database, ECO 1 (fill priority at
 the context issue) and ECO 2 (transport error indicator). All figures below
-come from run route_06 at commit a3f88ee (runs/route_06.rst): one `make
-signoff SIGNOFF_ARGS=--record` in a clean clone whose build folder held a
-copy of run route_05's synthesis and stage databases up to detailed
-routing, so that make restarted at the post-route stage, whose script had
-changed; synthesis ran again and gave the same netlist. From there the one
-make built the base's post-route repair, GDS and views, both late changes
-on that base, their views, the own checks and `signoff` on all three.
+come from run route_07 at commit a570b94 (runs/route_07.rst): one
+uninterrupted `make signoff SIGNOFF_ARGS=--record NUM_CORES=8
+OPENROAD_THREADS=8` in a fresh clone with an empty build folder. That one
+make built synthesis, every stage of the base to its routed database, GDS
+and views, both late changes on that base with their views, the own checks
+of all three revisions, and ran `signoff` on all three. The commits after
+a570b94 change only records and documents.
 
-Every check passes on all three revisions. `signoff` gave SIGNOFF PASS
-on `odec` (the base), `odec_eco1` and `odec_eco2`, and every own check
-passes on each: clock insertion delay 2.612, 2.608 and 2.612 ns and skew
-0.430, 0.429 and 0.432 ns at slow (2.7 and 0.6 ns allowed), idle ratio
-14.88%, 14.90% and 14.89% (15% allowed), scan shift, four-state reset and
-layout checks. runs/signoff.csv holds the 19 recorded figures of each of
-the three from this run. signoff/pending lists nothing.
+The block is signed off. `signoff` gave SIGNOFF PASS on `odec` (the base),
+`odec_eco1` and `odec_eco2`, and every own check passes on each: clock
+insertion delay 2.612, 2.608 and 2.612 ns and skew 0.430, 0.429 and 0.432
+ns at slow (2.7 and 0.6 ns allowed), idle ratio 14.88%, 14.90% and 14.89%
+(15% allowed), scan shift, four-state reset and layout checks. runs/signoff.csv
+holds the 19 recorded figures of each of the three from this run.
+signoff/pending lists nothing.
 
-Still open: the closing run as one uninterrupted `make signoff` from an
-empty build folder of the final commit has not been made. route_05, the
-last such run (commit 1346fae), missed the insertion delay by 15 ps, which
-the post-route change of route_06 answers, and its sign-off was stopped
-before the end (runs/route_05.rst). The commits after a3f88ee change only
-records, documents and signoff/pending, whose two rows named the own
-clock and idle-power checks. No configuration has been run with
-`--release` and no release tag is set.
+Still open: `signoff run --release` on the three configurations, on the
+record of route_07, and the release tag v1.0.
 
 ## Targets and results
 
@@ -45,7 +39,7 @@ beside it). Sign-off figures come from `signoff`, clock figures from the own
 clock check on the extracted parasitics of the hand-off views, idle power
 from the own idle-power check on the typical SPEF.
 
-| Target | Specification | Base (route_06) | ECO 1 (route_06) | ECO 2 (route_06) | State |
+| Target | Specification | Base (route_07) | ECO 1 (route_07) | ECO 2 (route_07) | State |
 |---|---|---|---|---|---|
 | Decoded throughput, workload | at least 57 Mbit/s | 60.95 Mbit/s | 60.95 Mbit/s | 60.95 Mbit/s | met |
 | Size | about 31,000 cells, 32 to 64 ACS units | 29,926 cells after synthesis, 32 ACS units | 30,147 cells in the patched synthesis; 84 added to the routed base | 30,387 in the patched synthesis; 32 added to the routed base | met |
@@ -86,7 +80,7 @@ revisions, and the insertion delay 88 ps.
 | scripts/ | Project checks not made by `signoff`, and the outline calculation |
 | signoff/ | Sign-off configuration, locked limits, open items |
 | doc/ | Specification, interface, integration notes, design review |
-| runs/ | Run table, run records, pictures, freeze record |
+| runs/ | Run table, run records (with the query script of route_07), pictures, freeze record |
 
 ## Building and testing
 
@@ -107,8 +101,9 @@ build/odec/views and of each revision in build/eco1/views and
 build/eco2/views), `make checks` (the project's own checks on the base,
 `make checks-eco1` and `checks-eco2` on the revisions) and `make signoff`,
 which rebuilds the base and both revisions to GDS, writes their views and
-runs `signoff` and the own checks on all three (about four hours from an
-empty build folder). Each OpenROAD stage reruns only when the content of its
+runs `signoff` and the own checks on all three (3 h 32 min from an empty
+build folder with NUM_CORES=8 OPENROAD_THREADS=8 on 15 cores, run
+route_07). Each OpenROAD stage reruns only when the content of its
 inputs changes.
 
 The project's own checks, each of which first shows that it fails on a bad
