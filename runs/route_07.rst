@@ -92,7 +92,17 @@ idle power          PASS; 14.88% of the workload (4.796 of 32.230 mW at
 scan shift          PASS; 8 chains
 four-state check    PASS; no unknown control output after reset
 layout check        PASS (665 items)
+floorplan check     PASS (38,669 items) on ``6_placed.def``; run after the
+                    make, see below
 ==================  ==================================================
+
+The floorplan check on the placed database is not in the ``checks`` target
+that ``make signoff`` runs; ``make ci`` runs it. After the make it was run
+in the same clone with the commands of ``make check-floorplan``: its
+self-test rejected ``tests/cases/floorplan_bad.def``, then 38,669 items of
+this run's ``6_placed.def`` passed (utilization 46.82%, 9 macros, 3
+regions, 8 chains). The layout check, which ``make signoff`` runs, repeats
+the macro, halo and pin checks on the routed DEF of each revision.
 
 The flow's last slack (``reports/fix.json``) against sign-off's:
 

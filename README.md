@@ -25,9 +25,11 @@ The block is signed off. `signoff` gave SIGNOFF PASS on `odec` (the base),
 `odec_eco1` and `odec_eco2`, and every own check passes on each: clock
 insertion delay 2.612, 2.608 and 2.612 ns and skew 0.430, 0.429 and 0.432
 ns at slow (2.7 and 0.6 ns allowed), idle ratio 14.88%, 14.90% and 14.89%
-(15% allowed), scan shift, four-state reset and layout checks. runs/signoff.csv
-holds the 19 recorded figures of each of the three from this run.
-signoff/pending lists nothing.
+(15% allowed), scan shift, four-state reset and layout checks. The
+floorplan check of the base's placed database, which `make signoff` does
+not run (`make ci` does), passed on route_07's database when run after the
+make. runs/signoff.csv holds the 19 recorded figures of each of the three
+from this run. signoff/pending lists nothing.
 
 Still open: `signoff run --release` on the three configurations, on the
 record of route_07, and the release tag v1.0.
