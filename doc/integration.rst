@@ -349,8 +349,9 @@ the data of uncorrectable packets only while software sets the new bit.
 11 Revisions
 ============
 
-Three revisions are delivered: the base and the two late changes, each
-patched into the base's routed database. Their figures are given below with
+Three revisions are delivered as release 1.0 (tag v1.0): the base and the
+two late changes, each patched into the base's routed database. Each passed
+sign-off in run route_07 and again with the release bars. Their figures are given below with
 the run that made each. Timing is sign-off's worst slack over the paths of
 each mode, with the extracted parasitics of the routed block. IR drop is
 sign-off's static drop at the workload's power, fed at the TopMetal2 pins.

@@ -16,3 +16,6 @@ eco2_02,2026-12-21,a3f88ee on route_06,signoff,0.350,0.000,0.033,,0,779784,30387
 route_07,2026-12-21,a570b94,signoff (closing run from an empty build folder),0.363,0.000,0.033,0,0,779555,29926
 eco1_03,2026-12-21,a570b94 on route_07,signoff,0.151,0.000,0.033,,0,780163,30147
 eco2_03,2026-12-21,a570b94 on route_07,signoff,0.350,0.000,0.033,,0,779784,30387
+release_1_0,2026-12-21,a570b94 on route_07,signoff --release (odec),0.363,0.000,0.033,0,0,779555,29926
+release_1_0_eco1,2026-12-21,a570b94 on route_07,signoff --release (odec_eco1),0.151,0.000,0.033,,0,780163,30147
+release_1_0_eco2,2026-12-21,a570b94 on route_07,signoff --release (odec_eco2),0.350,0.000,0.033,,0,779784,30387

@@ -31,8 +31,17 @@ not run (`make ci` does), passed on route_07's database when run after the
 make. runs/signoff.csv holds the 19 recorded figures of each of the three
 from this run. signoff/pending lists nothing.
 
-Still open: `signoff run --release` on the three configurations, on the
-record of route_07, and the release tag v1.0.
+This is release 1.0, tagged v1.0. `signoff run --release` on each of the
+three configurations, on route_07's build folder and record, gave SIGNOFF
+PASS with every recorded figure within its bar (runs/release_1_0.rst). The
+tagged commit differs from a570b94 only in records and documents.
+
+Open, and not part of any check's verdict: `make signoff` does not run the
+floorplan check of the placed database (above); the ECO stage reads hold in
+the flow view with three corners in one session, which gives -0.010 ns at
+fast where sign-off gives 0.033 ns (runs/route_07.rst, section 5); the idle
+ratio keeps only 0.10 to 0.12 points and the insertion delay 88 ps under
+their limits; ECO 1's bench catches 26 of 30 mutants, exactly the bar.
 
 ## Targets and results
 
