@@ -9,7 +9,7 @@ CHECKS_SPEF ?= $(VIEWS_DIR)/odec_typ.spef
 CLOCK_ODB   ?= $(PNR_DIR)/final.odb
 CLOCK_SPEF  ?= $(VIEWS_DIR)/odec_{corner}.spef
 
-.PHONY: checks xcheck scan-shift idle-power clock-check
+.PHONY: checks xcheck scan-shift idle-power power-split clock-check slack-agreement
 
 xcheck:
 	$(PYTHON) scripts/xcheck.py --selftest
@@ -20,7 +20,20 @@ scan-shift: $(CHECKS_ODB)
 idle-power: $(CHECKS_ODB) $(CHECKS_SPEF)
 	$(PYTHON) scripts/idle_power.py --selftest --odb $(CHECKS_ODB) $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF))
 
+# Reads the two activity windows that idle-power leaves in build/checks/idle_power.
+# make -o idle-power power-split reuses windows already there.
+power-split: idle-power
+	$(PYTHON) scripts/power_split.py --selftest --odb $(CHECKS_ODB) \
+	  $(if $(CHECKS_SPEF),--spef $(CHECKS_SPEF),--estimate) --reference build/checks/idle_power.txt
+
 clock-check: $(CLOCK_ODB) $(foreach corner,slow typ fast,$(subst {corner},$(corner),$(CLOCK_SPEF)))
 	$(PYTHON) scripts/clock_check.py --selftest --odb $(CLOCK_ODB) $(if $(CLOCK_SPEF),--spef '$(CLOCK_SPEF)')
 
-checks: xcheck scan-shift idle-power clock-check check-layout
+checks: xcheck scan-shift idle-power power-split clock-check check-floorplan check-layout
+
+# The post-route stage's last slack against sign-off's, read once signoff
+# has written its report
+SIGNOFF_REPORT ?= build/signoff/odec/report.json
+
+slack-agreement:
+	$(PYTHON) scripts/slack_agreement.py --selftest --flow $(PNR_REPORTS)/fix.json --signoff $(SIGNOFF_REPORT)
