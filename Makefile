@@ -115,9 +115,13 @@ SIGNOFF_ARGS ?=
 SIGNOFF_JOBS  ?= 6
 SIGNOFF_CORES ?= 5
 
-.PHONY: signoff-odec
+.PHONY: signoff-odec agreement-odec
 signoff-odec: final $(VIEWS)
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
+# The post-route stage's slack against the base's sign-off
+agreement-odec: signoff-odec
+	$(MAKE) --no-print-directory slack-agreement
+
 signoff:
-	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-odec checks eco-signoff
+	$(MAKE) --no-print-directory -k -j$(SIGNOFF_JOBS) signoff-odec agreement-odec checks eco-signoff

@@ -29,7 +29,8 @@ ECO_LEFS       := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 
 .PHONY: eco eco-views eco-checks eco-signoff $(ECO_REVISIONS) \
   $(foreach rev,$(ECO_REVISIONS),views-$(rev) checks-$(rev) signoff-$(rev) \
-    scan-shift-$(rev) idle-power-$(rev) clock-check-$(rev) xcheck-$(rev) check-layout-$(rev))
+    scan-shift-$(rev) idle-power-$(rev) clock-check-$(rev) xcheck-$(rev) check-layout-$(rev) \
+    agreement-$(rev))
 
 eco: $(ECO_REVISIONS)
 eco-views: $(addprefix views-,$(ECO_REVISIONS))
@@ -38,7 +39,7 @@ views: eco-views
 
 # Sign-off and own checks of every revision; under make -k each runs to its
 # end whatever the others give
-eco-signoff: $(foreach rev,$(ECO_REVISIONS),signoff-$(rev) checks-$(rev))
+eco-signoff: $(foreach rev,$(ECO_REVISIONS),signoff-$(rev) agreement-$(rev) checks-$(rev))
 
 # $(1): results folder, $(2): patched tree
 # The flow's synthesis rule names the netlist and the SDC as two targets of
@@ -105,7 +106,7 @@ $(ECO_BUILD)/$(1)/pnr/edit.tcl: $(ECO_BUILD)/$(1)/pnr/edit.stamp
 
 # Edit, placement, routing and repair
 $(ECO_BUILD)/$(1)/pnr/final.stamp: $(ECO_BUILD)/$(1)/pnr/edit.tcl FORCE
-	$$(call stage_stamp,$$(STAGE_DIR)/eco.tcl $$(STAGE_COMMON) $(ECO_BUILD)/$(1)/pnr/edit.tcl \
+	$$(call stage_stamp,$$(STAGE_DIR)/eco.tcl $$(STAGE_COMMON) $$(STAGE_ROUTED) $(ECO_BUILD)/$(1)/pnr/edit.tcl \
 	  $$(ECO_BASE_PNR)/final.odb $$(SDC_FILE),eco $(1) $$(ECO_MAX_ADDED) $$(ECO_MAX_MOVED))
 
 $(ECO_BUILD)/$(1)/pnr/final.odb: $(ECO_BUILD)/$(1)/pnr/final.stamp
@@ -170,6 +171,11 @@ checks-$(1): xcheck-$(1) scan-shift-$(1) idle-power-$(1) clock-check-$(1) check-
 
 signoff-$(1): views-$(1)
 	$$(SIGNOFF) run signoff/odec_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS)
+
+# The ECO stage's slack against the revision's sign-off
+agreement-$(1): signoff-$(1)
+	$$(PYTHON) scripts/slack_agreement.py --flow $(ECO_BUILD)/$(1)/pnr/reports/eco.json \
+	  --signoff build/signoff/odec_$(1)/report.json
 
 endef
 

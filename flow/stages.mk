@@ -20,6 +20,7 @@ NETLIST         ?= build/odec/synth.v
 SDC_FILE        ?= constraints/odec.sdc
 
 STAGE_COMMON    := $(STAGE_DIR)/common.tcl
+STAGE_ROUTED    := $(STAGE_DIR)/routed.tcl $(STAGE_DIR)/slack.tcl
 
 # ============================================================================
 # Stamps and runs
@@ -140,7 +141,7 @@ $(PNR_DIR)/9_route.odb: $(PNR_DIR)/9_route.stamp
 # ============================================================================
 
 $(PNR_DIR)/10_fix.stamp: $(PNR_DIR)/9_route.odb FORCE
-	$(call stage_stamp,$(STAGE_DIR)/fix.tcl $(STAGE_COMMON) $< $(SDC_FILE),fix)
+	$(call stage_stamp,$(STAGE_DIR)/fix.tcl $(STAGE_COMMON) $(STAGE_ROUTED) $< $(SDC_FILE),fix)
 
 $(PNR_DIR)/10_fix.odb: $(PNR_DIR)/10_fix.stamp
 	$(call stage_run,10_fix,$(STAGE_DIR)/fix.tcl,)
@@ -180,7 +181,7 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.odb
 
 # $(1): stage (cts, grt, final), $(2): corner
 define corner_report
-$(PNR_REPORTS)/timing_$(1)_$(2).json: $(PNR_DIR)/$(3).odb $(STAGE_DIR)/report.tcl
+$(PNR_REPORTS)/timing_$(1)_$(2).json: $(PNR_DIR)/$(3).odb $(STAGE_DIR)/report.tcl $(STAGE_ROUTED)
 	$$(call stage_run,report_$(1)_$(2),$(STAGE_DIR)/report.tcl,REPORT_STAGE=$(1) REPORT_CORNER=$(2))
 endef
 

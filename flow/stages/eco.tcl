@@ -4,33 +4,17 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routed.tcl
 
 set ::clock_tree_built 1
 
 set corners     {slow typ fast}
 set diode_cell  sg13g2_antennanp
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules   $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
 set base_odb    $::env(ECO_BASE_ODB)
 set edit_script $::env(ECO_EDIT)
 set max_added   $::env(ECO_MAX_ADDED)
 set max_moved   $::env(ECO_MAX_MOVED)
-
-array set corner_cap_scale {
-  slow  1.12
-  typ   1.00
-  fast  0.88
-}
-
-array set cut_ohms {
-  Cont     22.0
-  Via1     20.0
-  Via2     20.0
-  Via3     20.0
-  Via4     20.0
-  TopVia1   4.0
-  TopVia2   2.2
-}
 
 # ============================================================================
 # Extraction
@@ -40,25 +24,7 @@ array set cut_ohms {
 # written database, because it drops the router's patches.
 if {[info exists ::env(ECO_EXTRACT)]} {
   read_db $::env(ECO_EXTRACT)
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} [array get cut_ohms] {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(ECO_SPEF).spef
-
-  set stream [open $::env(ECO_SPEF).spef]
-  set text [read $stream]
-  close $stream
-  regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text -> value unit
-  foreach corner [array names corner_cap_scale] {
-    set scaled [format %g [expr {$value * $corner_cap_scale($corner)}]]
-    set stream [open $::env(ECO_SPEF)_$corner.spef w]
-    puts -nonewline $stream [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT $scaled $unit"]
-    close $stream
-  }
-  file delete $::env(ECO_SPEF).spef
+  extract_routed $::env(ECO_SPEF) $corners
   exit
 }
 
@@ -71,40 +37,31 @@ proc extract_corners {odb name} {
     -threads [ord::thread_count] -no_init -exit $eco_script >& $reports_dir/eco_extract_$name.log
   foreach corner $corners {
     read_spef -corner $corner ${spef}_$corner.spef
-    file delete ${spef}_$corner.spef
   }
+  return $spef
 }
 
 # ============================================================================
 # Slack records
 # ============================================================================
 
-proc worst_slack {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return 0.0
-  }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
-}
-
-# Setup in mode func with the test inputs held at 0; hold in the flow view,
-# which keeps the shift paths
-proc slack_record {} {
+# Setup and hold in modes func and shift, each corner in a session of its
+# own on the written database and its extraction
+proc slack_record {odb spef} {
   global corners
-  set record {}
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set record [judge_slacks $odb $spef $corners]
   foreach corner $corners {
-    dict set record setup $corner [worst_slack max $corner]
-  }
-  unset_case_analysis [get_ports {scan_en test_mode}]
-  foreach corner $corners {
-    dict set record hold $corner [worst_slack min $corner]
+    file delete ${spef}_$corner.spef
   }
   return $record
 }
 
 proc worst_of {record kind} {
-  tcl::mathfunc::min {*}[dict values [dict get $record $kind]]
+  set worst 1e9
+  dict for {mode slacks} [dict get $record $kind] {
+    set worst [tcl::mathfunc::min $worst {*}[dict values $slacks]]
+  }
+  return $worst
 }
 
 # ============================================================================
@@ -257,8 +214,8 @@ load_stage $base_odb $corners
 set_kit_routing
 set block [ord::get_db_block]
 
-extract_corners $base_odb base
-set before [slack_record]
+set spef [extract_corners $base_odb base]
+set before [slack_record $base_odb $spef]
 utl::info FLW 80 "base: setup [worst_of $before setup] ns, hold [worst_of $before hold] ns"
 
 remove_fillers
@@ -333,8 +290,8 @@ set rounds 1
 set hold_margin    0.03
 
 write_db $results_dir/eco_routed.odb
-extract_corners $results_dir/eco_routed.odb routed
-set routed [slack_record]
+set spef [extract_corners $results_dir/eco_routed.odb routed]
+set routed [slack_record $results_dir/eco_routed.odb $spef]
 utl::info FLW 82 "routed: setup [worst_of $routed setup] ns, hold [worst_of $routed hold] ns"
 
 # Each round repairs on the extraction of the wires that the round before
@@ -370,8 +327,8 @@ for {set repair 0} {$repair < $repair_rounds} {incr repair} {
   incr rounds
 
   write_db $results_dir/eco_routed.odb
-  extract_corners $results_dir/eco_routed.odb repair_$repair
-  set routed [slack_record]
+  set spef [extract_corners $results_dir/eco_routed.odb repair_$repair]
+  set routed [slack_record $results_dir/eco_routed.odb $spef]
   utl::info FLW 86 "repair round [expr {$repair + 1}]: setup [worst_of $routed setup] ns,\
     hold [worst_of $routed hold] ns"
 }
@@ -481,19 +438,23 @@ write_def     $results_dir/final.def
 write_verilog -remove_cells $fill_cells $results_dir/final.v
 
 
-extract_corners $results_dir/final.odb after
-set after [slack_record]
+set spef [extract_corners $results_dir/final.odb after]
+set after [slack_record $results_dir/final.odb $spef]
 set antenna_after [check_antennas -report_file $reports_dir/antennas_final.rpt]
 if {$antenna_after} {
   utl::error FLW 87 "$antenna_after antenna nets in the final database, see $reports_dir/antennas_final.rpt"
 }
 
-proc json_corners {record kind} {
-  set fields {}
-  dict for {corner slack} [dict get $record $kind] {
-    lappend fields "\"$corner\": $slack"
+proc json_slacks {record kind} {
+  set modes {}
+  dict for {mode slacks} [dict get $record $kind] {
+    set fields {}
+    dict for {corner slack} $slacks {
+      lappend fields "\"$corner\": $slack"
+    }
+    lappend modes "\"$mode\": {[join $fields {, }]}"
   }
-  return "{[join $fields {, }]}"
+  return "{[join $modes {, }]}"
 }
 
 set record [open $reports_dir/eco.json w]
@@ -508,10 +469,10 @@ puts $record "  \"nets_rerouted\": $rerouted,"
 puts $record "  \"route_rounds\": $rounds,"
 puts $record "  \"router_markers\": $markers,"
 puts $record "  \"antenna_nets\": $antenna_after,"
-puts $record "  \"setup_slack_base_ns\": [json_corners $before setup],"
-puts $record "  \"hold_slack_base_ns\": [json_corners $before hold],"
-puts $record "  \"setup_slack_ns\": [json_corners $after setup],"
-puts $record "  \"hold_slack_ns\": [json_corners $after hold]"
+puts $record "  \"setup_slack_base_ns\": [json_slacks $before setup],"
+puts $record "  \"hold_slack_base_ns\": [json_slacks $before hold],"
+puts $record "  \"setup_slack_ns\": [json_slacks $after setup],"
+puts $record "  \"hold_slack_ns\": [json_slacks $after hold]"
 puts $record "}"
 close $record
 

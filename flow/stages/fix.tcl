@@ -4,31 +4,13 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routed.tcl
 
 set ::clock_tree_built 1
 
 set corners     {slow typ fast}
 set diode_cell  sg13g2_antennanp
 set fill_cells  {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
-set rcx_rules   $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-
-# Sign-off reads one extraction and scales its capacitance for the corners
-array set corner_cap_scale {
-  slow  1.12
-  typ   1.00
-  fast  0.88
-}
-
-# Sign-off's cut resistances in ohms, set before extraction
-array set cut_ohms {
-  Cont     22.0
-  Via1     20.0
-  Via2     20.0
-  Via3     20.0
-  Via4     20.0
-  TopVia1   4.0
-  TopVia2   2.2
-}
 
 # ============================================================================
 # Extraction
@@ -39,25 +21,7 @@ array set cut_ohms {
 # this script again, with FIX_EXTRACT naming the database.
 if {[info exists ::env(FIX_EXTRACT)]} {
   read_db $::env(FIX_EXTRACT)
-  set tech [ord::get_db_tech]
-  foreach {layer ohms} [array get cut_ohms] {
-    [$tech findLayer $layer] setResistance $ohms
-  }
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $::env(FIX_SPEF).spef
-
-  set stream [open $::env(FIX_SPEF).spef]
-  set text [read $stream]
-  close $stream
-  foreach corner [array names corner_cap_scale] {
-    regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text -> value unit
-    set scaled [format %g [expr {$value * $corner_cap_scale($corner)}]]
-    set stream [open $::env(FIX_SPEF)_$corner.spef w]
-    puts -nonewline $stream [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT $scaled $unit"]
-    close $stream
-  }
-  file delete $::env(FIX_SPEF).spef
+  extract_routed $::env(FIX_SPEF) $corners
   exit
 }
 
@@ -70,38 +34,22 @@ proc extract_corners {odb name} {
     -threads 4 -no_init -exit $fix_script >& $reports_dir/fix_extract_$name.log
   foreach corner $corners {
     read_spef -corner $corner ${spef}_$corner.spef
-    file delete ${spef}_$corner.spef
   }
+  return $spef
 }
 
 # ============================================================================
 # Slack and antenna records
 # ============================================================================
 
-proc worst_slack {delay corner} {
-  set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1 -sort_by_slack]
-  if {![llength $paths]} {
-    return 0.0
-  }
-  return [format %.3f [get_property [lindex $paths 0] slack]]
-}
-
-# Setup is judged in mode func and hold in modes func and shift, the views
-# that sign-off times. Shift setup runs at 40 ns in sign-off and is not
-# judged here.
-proc slack_record {} {
+# Setup and hold in modes func and shift, each corner in a session of its
+# own on the written database and its extraction
+proc slack_record {odb spef} {
   global corners
-  set record {}
-  functional_view
+  set record [judge_slacks $odb $spef $corners]
   foreach corner $corners {
-    dict set record setup func $corner [worst_slack max $corner]
-    dict set record hold func $corner [worst_slack min $corner]
+    file delete ${spef}_$corner.spef
   }
-  shift_view
-  foreach corner $corners {
-    dict set record hold shift $corner [worst_slack min $corner]
-  }
-  flow_view
   return $record
 }
 
@@ -154,8 +102,8 @@ load_stage $results_dir/9_route.odb $corners
 set_kit_routing
 set block [ord::get_db_block]
 
-extract_corners $results_dir/9_route.odb before
-set before [slack_record]
+set spef [extract_corners $results_dir/9_route.odb before]
+set before [slack_record $results_dir/9_route.odb $spef]
 check_antennas -report_file $reports_dir/fix_antennas_before.rpt
 set antenna_before [antenna_nets $reports_dir/fix_antennas_before.rpt]
 
@@ -627,8 +575,8 @@ while {$repairs < $repair_rounds} {
 
   incr repairs
   write_db $results_dir/10_fix_round.odb
-  extract_corners $results_dir/10_fix_round.odb round_$repairs
-  set record [slack_record]
+  set spef [extract_corners $results_dir/10_fix_round.odb round_$repairs]
+  set record [slack_record $results_dir/10_fix_round.odb $spef]
   lappend history [list $repairs [worst_of $record setup] [worst_of $record hold]]
   utl::info FLW 73 "round $repairs: setup [worst_of $record setup] ns, hold [worst_of $record hold] ns"
   lassign [late_tap_buffers] clock_latest upsize_taps

@@ -4,6 +4,7 @@
 # ============================================================================
 
 source [file dirname [info script]]/common.tcl
+source [file dirname [info script]]/routed.tcl
 
 set stage  $::env(REPORT_STAGE)
 set corner $::env(REPORT_CORNER)
@@ -23,12 +24,12 @@ set_kit_routing
 # Parasitics
 # ============================================================================
 
-# The routed block is extracted with the platform's nominal rules at both
-# corners
+# The routed block is extracted as sign-off extracts it, and both modes are
+# judged at this corner in sessions of their own
 if {$stage eq "final"} {
-  extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  write_spef $results_dir/final_$corner.spef
+  extract_routed $results_dir/final $corner
   read_spef $results_dir/final_$corner.spef
+  set judged [judge_slacks $results_dir/final.odb $results_dir/final $corner]
 } elseif {$stage eq "grt"} {
   estimate_parasitics -global_routing
 } else {
@@ -39,6 +40,7 @@ if {$stage eq "final"} {
 # Paths
 # ============================================================================
 
+# Paths in the flow view, with scan_en and test_mode free
 set base $reports_dir/timing_${stage}_$corner
 set report $base.rpt
 report_worst_slack -max > $report
@@ -105,6 +107,13 @@ puts $record "  \"setup_wns_ns\": [format %.3f $setup_wns],"
 puts $record "  \"setup_tns_ns\": [format %.3f $setup_tns],"
 puts $record "  \"hold_wns_ns\": [format %.3f $hold_wns],"
 puts $record "  \"hold_tns_ns\": [format %.3f $hold_tns],"
+if {$stage eq "final"} {
+  foreach kind {setup hold} {
+    foreach mode $slack_modes {
+      puts $record "  \"${kind}_${mode}_ns\": [dict get $judged $kind $mode $corner],"
+    }
+  }
+}
 puts $record "  \"clock_sinks\": $sinks,"
 puts $record "  \"insertion_delay_ns\": [format %.3f $insertion],"
 puts $record "  \"earliest_arrival_ns\": [format %.3f $earliest],"
