@@ -673,21 +673,24 @@ are open throughout test mode.
 The tree is built in the clock-tree stage from the gates outward, so that
 every register clock pin has the same depth below the root gates:
 
-* Each root gate, the free ``clk`` branch and ``axi_clk`` gets an H-tree of
-  four levels from the core centre, with equal wires to up to sixteen taps.
-  The tree builder joins the gates of each tap's region.
-* On the free ``clk`` branch and on ``axi_clk``, which run while the decoder
-  is idle, the last level of the tree builder's buffers (those that drive
-  gates but no other buffer) is ``sg13g2_buf_4`` instead of ``sg13g2_buf_8``,
-  to cut the idle standard-cell power, which the requirements bound at
-  15% of full load.
-* Every register sits behind one clock gate and one leaf buffer
-  (``sg13g2_buf_4``), with at most seven registers within 60 um on a leaf.
-  A leaf gate whose registers do not fit one leaf is cloned, with the same
-  enable and test enable, once for each further leaf.
+* Every register sits behind one clock gate, one drive buffer
+  (``sg13g2_buf_8``) and one leaf buffer (``sg13g2_buf_4``). A leaf holds
+  at most seven registers within 60 um, a drive buffer feeds at most eight
+  leaves, and a gate serves the leaves of its enable within 160 um. A leaf
+  gate whose registers do not fit one gate group is cloned, with the same
+  enable and test enable, once for each further group.
 * Registers with no leaf gate get a balance gate of the same cell with its
   enable tied high, which matches the delay of a leaf gate. These registers
   are few and scattered, so a balance leaf may span 150 um.
+* Each root gate, the free ``clk`` branch and ``axi_clk`` gets an H-tree
+  over the box of its own gates, with one level for each doubling of its
+  gates above twelve (at most four). The free ``clk`` branch, which runs
+  while the decoder is idle, gets one level less. Every tap drives its gates
+  through one level of cluster buffers of up to seven gates within 150 um.
+* The H-trees of the free ``clk`` branch and of ``axi_clk`` use
+  ``sg13g2_buf_8`` throughout, and their cluster buffers are
+  ``sg13g2_buf_4``, to cut the idle standard-cell power, which the
+  requirements bound at 15% of full load.
 * The SRAM clock pins hang on the tree above the gates and are clocked
   early, which their read paths use.
 * Branches whose mean arrival at the gates is early get buffer stages at
@@ -702,13 +705,12 @@ every register clock pin has the same depth below the root gates:
   then every leaf gate and SRAM clock pin whose earliest sink lies more than
   the window below the latest sink gets pad stages. Pads on the free
   branches run while idle, so the chains are not cut further than the
-  gated branches allow. After each repair round, a last-level tap buffer of
-  ``sg13g2_buf_4`` above a sink later than about 2.62 ns (2.75 ns with the
-  late derate) gets ``sg13g2_buf_8`` back, which leaves 80 ps under the
-  insertion limit for the sinks that the late changes add to frozen leaves.
+  gated branches allow. After each repair round, a last-level cluster
+  buffer of ``sg13g2_buf_4`` above a sink later than about 2.62 ns (2.75 ns
+  with the late derate) gets ``sg13g2_buf_8`` back.
 
 The delay of ``sg13g2_slgcp_1`` doubles from one load to seven, so a gate
-always drives exactly one leaf buffer.
+always drives exactly one drive buffer, placed beside it.
 
 5.5 Modes
 ---------

@@ -48,30 +48,35 @@ proc centre_of {iterms} {
   list [expr {$sum_x / $count / $dbu}] [expr {$sum_y / $count / $dbu}]
 }
 
-# Loads are halved along the longer side of their spread until each group
-# has at most limit members and spans at most span um
-proc groups_by_place {loads limit {span 1e9}} {
-  if {[llength $loads] < 2} {
-    return [list $loads]
-  }
-  set placed {}
-  foreach iterm $loads {
-    lassign [[$iterm getInst] getLocation] x y
-    lappend placed [list $iterm $x $y]
+# Items with places in dbu ({item x y} each) are halved along the longer
+# side of their spread until each group has at most limit members and
+# spans at most span um
+proc split_places {placed limit {span 1e9}} {
+  if {[llength $placed] < 2} {
+    return [list [lmap entry $placed {lindex $entry 0}]]
   }
   set xs [lmap entry $placed {lindex $entry 1}]
   set ys [lmap entry $placed {lindex $entry 2}]
   set span_x [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set span_y [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-  if {[llength $loads] <= $limit && max($span_x, $span_y) <= $span * $dbu} {
-    return [list $loads]
+  if {[llength $placed] <= $limit && max($span_x, $span_y) <= $span * $dbu} {
+    return [list [lmap entry $placed {lindex $entry 0}]]
   }
   set axis [expr {$span_x >= $span_y ? 1 : 2}]
-  set sorted [lmap entry [lsort -integer -index $axis $placed] {lindex $entry 0}]
+  set sorted [lsort -integer -index $axis $placed]
   set half [expr {[llength $sorted] / 2}]
-  concat [groups_by_place [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
-    [groups_by_place [lrange $sorted $half end] $limit $span]
+  concat [split_places [lrange $sorted 0 [expr {$half - 1}]] $limit $span] \
+    [split_places [lrange $sorted $half end] $limit $span]
+}
+
+proc groups_by_place {loads limit {span 1e9}} {
+  set placed {}
+  foreach iterm $loads {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend placed [list $iterm $x $y]
+  }
+  split_places $placed $limit $span
 }
 
 # A buffer placed at x, y takes over the given loads of net (all of
@@ -156,16 +161,22 @@ dict set branch_nets axi_clk [[$block findBTerm axi_clk] getNet]
 # Leaf structure
 # ============================================================================
 
-# Every register sits behind a clock gate and one leaf buffer, so that the
-# tree builder sees only gate clock pins and every sink has the same depth
-# below them. A gate drives exactly one leaf buffer, because the delay of
-# sg13g2_slgcp_1 doubles from one load to seven. Leaf gates are therefore
-# cloned for each group of registers, and registers without a leaf gate
-# get a balance gate whose enable is tied high. Macro clock pins stay on
-# the tree above the gates, so they are clocked a little early, which
-# their read paths use.
+# Every register sits behind a clock gate, one drive buffer and one leaf
+# buffer, so that the trees above see only gate clock pins and every sink
+# has the same depth below them. The delay of sg13g2_slgcp_1 doubles from
+# one load to seven, so a gate drives only the short wire to its drive
+# buffer, which feeds up to eight leaf buffers of seven registers each.
+# Where a gate drove one leaf buffer (route_07), registers lie so sparse
+# that a leaf held three on average, and the 1,505 cloned gates with the
+# tap trees above them took 11 of the 18.4 mW of clock power. Registers
+# without a leaf gate get a balance gate whose enable is tied high. Macro
+# clock pins stay on the tree above the gates, so they are clocked a little
+# early, which their read paths use.
 set leaf_size     7
 set leaf_span     60
+set drive_fanout  8
+set gate_span     160
+set drive_master  sg13g2_buf_8
 set gate_master   [[ord::get_db] findMaster sg13g2_slgcp_1]
 set tie_master    [[ord::get_db] findMaster sg13g2_tiehi]
 set scan_enable   [$block findNet scan_en]
@@ -186,6 +197,38 @@ proc register_loads {net} {
   return $registers
 }
 
+# Leaves of registers, then gate groups of leaves
+proc gate_groups {registers span} {
+  global leaf_size drive_fanout gate_span
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set placed {}
+  foreach leaf [groups_by_place $registers $leaf_size $span] {
+    lassign [centre_of $leaf] x y
+    lappend placed [list $leaf [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]]
+  }
+  split_places $placed $drive_fanout $gate_span
+}
+
+proc group_registers {group} {
+  concat {*}$group
+}
+
+# Gate, drive buffer and leaf buffers of a group
+set drive_count 0
+set leaf_count  0
+proc build_leaves {gate group} {
+  global drive_count leaf_count drive_master
+  set output [[$gate findITerm GCLK] getNet]
+  lassign [centre_of [group_registers $group]] x y
+  place_at $gate $x $y
+  set drive [split_net $output clock_drive_$drive_count [expr {$x + 4.0}] $y {} $drive_master]
+  incr drive_count
+  foreach leaf $group {
+    split_net $drive clock_leaf_$leaf_count {*}[centre_of $leaf] $leaf sg13g2_buf_4
+    incr leaf_count
+  }
+}
+
 # Gate cloning
 set leaf_gates {}
 foreach inst [$block getInsts] {
@@ -194,13 +237,12 @@ foreach inst [$block getInsts] {
   }
 }
 set clone_count 0
-foreach gate $leaf_gates {
+foreach gate [lrange $leaf_gates 0 end] {
   set registers [register_loads [[$gate findITerm GCLK] getNet]]
   if {![llength $registers]} {
     continue
   }
-  set groups [groups_by_place $registers $leaf_size $leaf_span]
-  place_at $gate {*}[centre_of [lindex $groups 0]]
+  set groups [gate_groups $registers $leaf_span]
   foreach group [lrange $groups 1 end] {
     set name clock_clone_$clone_count
     set clone [odb::dbInst_create $block $gate_master $name]
@@ -210,21 +252,21 @@ foreach gate $leaf_gates {
     set clone_net [odb::dbNet_create $block ${name}_net]
     $clone_net setSigType CLOCK
     [$clone findITerm GCLK] connect $clone_net
-    foreach iterm $group {
+    foreach iterm [group_registers $group] {
       $iterm disconnect
       $iterm connect $clone_net
     }
-    place_at $clone {*}[centre_of $group]
+    build_leaves $clone $group
     lappend leaf_gates $clone
     incr clone_count
   }
+  build_leaves $gate [lindex $groups 0]
 }
 
 # Balance gates
 proc balance_gate {net group} {
   global block gate_master tie_master scan_enable balance_count leaf_gates
   set name clock_balance_$balance_count
-  lassign [centre_of $group] x y
   set gate [odb::dbInst_create $block $gate_master $name]
   set tie  [odb::dbInst_create $block $tie_master ${name}_tie]
   set enable [odb::dbNet_create $block ${name}_enable]
@@ -235,41 +277,34 @@ proc balance_gate {net group} {
   set gate_net [odb::dbNet_create $block ${name}_net]
   $gate_net setSigType CLOCK
   [$gate findITerm GCLK] connect $gate_net
-  foreach iterm $group {
+  foreach iterm [group_registers $group] {
     $iterm disconnect
     $iterm connect $gate_net
   }
-  place_at $gate $x $y
-  place_at $tie [expr {$x - 2.0}] $y
+  build_leaves $gate $group
+  lassign [$gate getLocation] x y
+  set dbu [$block getDbUnitsPerMicron]
+  place_at $tie [expr {$x / double($dbu) - 2.0}] [expr {$y / double($dbu)}]
   lappend leaf_gates $gate
   incr balance_count
 }
 
 # Registers without a leaf gate are few and scattered, and at the leaf span
-# of 60 um they held under two a balance gate, whose clock pins and leaf
-# buffers ran on while the block idled (0.77 mW on route_03). Their groups
-# may span 150 um, which costs a few ps inside the leaf.
+# of 60 um they held under two a leaf, whose clock pins and leaf buffers
+# ran on while the block idled (0.77 mW on route_03). Their leaves may span
+# 150 um, which costs a few ps inside the leaf.
 set balance_span  150
 set balance_count 0
 dict for {branch net} $branch_nets {
-  foreach group [groups_by_place [register_loads $net] $leaf_size $balance_span] {
-    if {[llength $group]} {
-      balance_gate $net $group
-    }
+  set registers [register_loads $net]
+  if {![llength $registers]} {
+    continue
+  }
+  foreach group [gate_groups $registers $balance_span] {
+    balance_gate $net $group
   }
 }
-
-# Leaf buffers
-set leaf_count 0
-foreach gate $leaf_gates {
-  set output [[$gate findITerm GCLK] getNet]
-  set registers [register_loads $output]
-  if {[llength $registers]} {
-    split_net $output clock_leaf_$leaf_count {*}[centre_of $registers] $registers sg13g2_buf_4
-    incr leaf_count
-  }
-}
-utl::info FLW 44 "[llength $leaf_gates] leaf gates ($clone_count clones, $balance_count balance gates), $leaf_count leaf buffers"
+utl::info FLW 44 "[llength $leaf_gates] leaf gates ($clone_count clones, $balance_count balance gates), $drive_count drive buffers, $leaf_count leaf buffers"
 
 detailed_placement
 
@@ -277,11 +312,13 @@ detailed_placement
 # H-trees
 # ============================================================================
 
-# Each branch crosses the whole core, and a tree built from its root alone
-# left leaf wires of up to 600 um and 0.6 ns of skew at the gates. Every
-# branch therefore gets an H-tree of four levels from the core centre, with
-# equal wires to sixteen taps, and the tree builder only joins the gates
-# of each tap's region.
+# A tree built from a branch's root alone left leaf wires of up to 600 um
+# and 0.6 ns of skew at the gates, so every branch gets an H-tree with
+# equal wires to its taps. The tree spans the box of the branch's own sinks
+# and has one level for each doubling of the sinks above twelve, so that a
+# tap holds about twelve gates. The free clk branch, which runs while the
+# decoder idles, gets one level less, and its H-tree and that of axi_clk
+# use sg13g2_buf_8 throughout.
 set htree_depth 4
 set tap_nets    {}
 
@@ -298,9 +335,9 @@ proc tree_buffer {net name x y master} {
   return $output
 }
 
-proc htree {net name box sinks depth} {
+proc htree {net name box sinks depth {strong 1}} {
   lassign $box x0 y0 x1 y1
-  set master [expr {$depth >= 2 ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set master [expr {$depth >= 2 && $strong ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
   set output [tree_buffer $net $name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $master]
   if {$depth == 0} {
     foreach iterm $sinks {
@@ -332,38 +369,61 @@ proc htree {net name box sinks depth} {
   }
   foreach half $halves part [list $lower $upper] suffix {0 1} {
     if {[llength $part]} {
-      htree $output ${name}$suffix $half $part [expr {$depth - 1}]
+      htree $output ${name}$suffix $half $part [expr {$depth - 1}] $strong
     }
   }
 }
 
-set core_box [list [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}] \
-  [expr {[$core xMax] / double($dbu)}] [expr {[$core yMax] / double($dbu)}]]
+# Box around the sinks of a branch, in um
+proc sink_box {sinks} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set xs {}
+  set ys {}
+  foreach iterm $sinks {
+    lassign [[$iterm getInst] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  list [expr {[tcl::mathfunc::min {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::min {*}$ys] / double($dbu)}] \
+    [expr {[tcl::mathfunc::max {*}$xs] / double($dbu)}] [expr {[tcl::mathfunc::max {*}$ys] / double($dbu)}]
+}
+
 dict for {branch net} $branch_nets {
   set sinks [input_loads $net]
-  htree $net ${branch}_htree_ $core_box $sinks $htree_depth
+  set box [sink_box $sinks]
+  set depth [expr {max(1, min($htree_depth, round(log([llength $sinks] / 12.0) / log(2))))}]
+  set strong 1
+  if {$branch eq "clk_free"} {
+    incr depth -1
+    set strong 0
+  } elseif {$branch eq "axi_clk"} {
+    set strong 0
+  }
+  utl::info FLW 53 [format "%s: H-tree of %d levels over %.0f %.0f %.0f %.0f um, %d sinks" \
+    $branch $depth {*}$box [llength $sinks]]
+  htree $net ${branch}_htree_ $box $sinks $depth $strong
 }
 utl::info FLW 48 "[llength $tap_nets] H-tree taps"
 
 # ============================================================================
-# Tree synthesis
+# Tap clusters
 # ============================================================================
 
-clock_tree_synthesis \
-  -clk_nets [join $tap_nets " "] \
-  -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
-  -root_buf sg13g2_buf_8 \
-  -sink_clustering_enable \
-  -sink_clustering_size $leaf_size \
-  -sink_clustering_max_diameter 100 \
-  -distance_between_buffers 200 \
-  -no_insertion_delay \
-  -dont_use_dummy_load \
-  -apply_ndr none
+# Every tap drives its gates through one level of cluster buffers, up to
+# seven gates within 150 um each. The tree builder put two levels below a
+# tap of eight gates (route_07), and the latest sinks lay below those.
+set cluster_master sg13g2_buf_8
+set cluster_count  0
+foreach name $tap_nets {
+  set net [$block findNet $name]
+  foreach group [groups_by_place [input_loads $net] $leaf_size 150] {
+    split_net $net clock_cluster_$cluster_count {*}[centre_of $group] $group $cluster_master
+    incr cluster_count
+  }
+}
+utl::info FLW 54 "$cluster_count cluster buffers below [llength $tap_nets] taps"
 
-# The tree builder moves the driver of each net it is given to the root of
-# that net's tree, which leaves a gate or a trunk buffer driving a long
-# wire. The drivers go back to their trunk places, and only then do the
+# Trunk and tree buffers go back to their places, and only then do the
 # long clock wires get repeaters, so that none lands between a gate and its
 # buffer.
 foreach {name x y} $trunk_places {
@@ -375,9 +435,8 @@ repair_clock_nets
 # Clock fanout
 # ============================================================================
 
-# A small tree has no branch as long as the buffer distance, so its root
-# can drive every cluster buffer. Loads of a clock net over the library's
-# fanout limit are split by position into groups of seven.
+# Loads of a clock net over the library's fanout limit are split by
+# position into groups of seven.
 set fanout_limit 8
 
 proc clock_nets {} {
