@@ -323,7 +323,11 @@ order in which codewords of different layers complete, which section 3.4
 leaves free for verification. When every used layer runs at rate 1/2, each
 step takes exactly one beat, so ``FILL`` and ``sb_ready`` follow cycle by cycle
 from the beats taken, the ready rule of *ODEC Specification*, section 2.2,
-and the issue rules.
+and the issue rules. At a punctured rate a step takes one or two soft values
+in the order of the pattern (*ODEC Specification*, section 2.4), and a beat
+leaves the buffer with the step that takes its second value. At rate 7/8 that
+is steps 0, 2, 4 and 6 of the pattern, so four beats last seven steps, and
+``FILL`` follows from the pattern position of each layer as well.
 
 5.2 Transport error indicator (ECO 2)
 -------------------------------------

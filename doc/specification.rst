@@ -1033,10 +1033,10 @@ Mark                        ``clk``      ``ts_start`` AND the packet's error fla
 ==========================  ===========  ======================================================
 
 The mark joins the next-state logic of ``ts_data[7]``, which keeps its leaf
-clock gate (enabled by the byte load). The next value of ``tei_enable`` is
-ANDed with the internal AXI reset. The term changes nothing, because the flop
-is held in reset whenever it is low, but it stops synthesis from deriving an
-enable from the ``CTRL`` write strobe. That strobe already enables the three
-layer-enable flops, and a fourth flop on it would get a new leaf clock gate,
-which the frozen clock tree cannot take. ``tei_enable`` is therefore a plain
-flop on a free-running ``axi_clk`` leaf.
+clock gate (enabled by the byte load). ``tei_enable`` is loaded by the
+``CTRL`` write strobe, which already enables the three layer-enable flops. A
+fourth flop on that strobe would get a new leaf clock gate, which the frozen
+clock tree cannot take. The revision's synthesis settings therefore name the
+flop in ``LEAF_GATE_EXCLUDE``, and synthesis keeps its enable as a
+multiplexer in front of the flop. ``tei_enable`` is a plain flop on a
+free-running ``axi_clk`` leaf.

@@ -1,5 +1,14 @@
 --- a/design.json
 +++ b/design.json
+@@ -73,7 +73,7 @@
+     "plusargs": [
+       "+test=workload",
+       "+test=idle +then=gating",
+-      "+test=noiseless",
++      "+test=noiseless +then=priority78",
+       "+test=frames +seed=2",
+       "+test=noise78",
+       "+test=events +seed=3",
 @@ -81,7 +81,7 @@
        "+test=tmcc +seed=5",
        "+test=slow_ts +seed=6",
@@ -199,17 +208,19 @@
    // ==========================================================================
 --- a/tb/odec_tb.sv
 +++ b/tb/odec_tb.sv
-@@ -1967,6 +1967,226 @@
+@@ -1967,6 +1967,289 @@
    endtask
  
    // ==========================================================================
 +  // priority
 +  // ==========================================================================
 +
-+  // Issue order under the fill priority, checked on the ports. At rate 1/2
-+  // every beat is one step, so the fill of each layer follows from the beats
-+  // taken and the steps issued. The model below issues steps by the rules of
-+  // the specification and predicts FILL and sb_ready in every cycle.
++  // Issue order under the fill priority, checked on the ports. The fill of
++  // each layer follows from the beats taken and the soft values that the
++  // issued steps take, in the order of the layer's puncture pattern. At rate
++  // 1/2 every step takes one beat, and at rate 7/8 four beats last seven
++  // steps. The model below issues steps by the rules of the specification and
++  // predicts FILL and sb_ready in every cycle.
 +  localparam int PRIORITY_MARK = 12;
 +
 +  bit     issue_model_on  = 1'b0;
@@ -221,6 +232,9 @@
 +  int     model_pick      = -1;
 +  bit     model_ready     = 1'b0;
 +  int     model_steps[3]  = '{0, 0, 0};
++  int     model_rate[3]   = '{RATE_1_2, RATE_1_2, RATE_1_2};
++  int     model_phase[3]  = '{0, 0, 0};
++  bit     model_offset[3] = '{0, 0, 0};
 +  logic [31:0] fill_log[longint];
 +
 +  // Decisions seen, by kind. A win is a step that plain round robin would
@@ -232,9 +246,24 @@
 +  int     round_robin_returns = 0;
 +  int     last_tie_layer      = -1;
 +  bit     priority_before     = 1'b0;
++  int     beatless_wins       = 0;
 +
 +  function automatic logic [31:0] fill_word(int fill[3]);
 +    return {11'd0, 5'(fill[2]), 3'd0, 5'(fill[1]), 3'd0, 5'(fill[0])};
++  endfunction
++
++  // Soft values that the next step of a layer takes
++  function automatic int step_values(int layer);
++    logic [6:0] x_mask;
++    logic [6:0] y_mask;
++    x_mask = puncture_x(model_rate[layer]);
++    y_mask = puncture_y(model_rate[layer]);
++    return int'(x_mask[model_phase[layer]]) + int'(y_mask[model_phase[layer]]);
++  endfunction
++
++  // A beat whose first value is taken stays in the buffer until its second is
++  function automatic bit step_complete(int layer);
++    return 2 * model_fill[layer] - int'(model_offset[layer]) >= step_values(layer);
 +  endfunction
 +
 +  always @(posedge clk) begin : issue_model
@@ -244,6 +273,8 @@
 +    int layer;
 +    int urgent_count;
 +    int pick_next;
++    int used;
++    int popped;
 +    bit taken;
 +    bit room;
 +
@@ -258,10 +289,10 @@
 +        start = (model_pick >= 0) ? model_pick : (model_last + 1) % 3;
 +        for (int k = 0; k < 3; k++) begin
 +          layer = (start + k) % 3;
-+          if (grant < 0 && model_fill[layer] > 0)
++          if (grant < 0 && step_complete(layer))
 +            grant = layer;
 +          layer = (model_last + 1 + k) % 3;
-+          if (plain < 0 && model_fill[layer] > 0)
++          if (plain < 0 && step_complete(layer))
 +            plain = layer;
 +        end
 +      end
@@ -271,7 +302,7 @@
 +      urgent_count = 0;
 +      for (int k = 1; k <= 3; k++) begin
 +        layer = (model_last + k) % 3;
-+        if (model_fill[layer] > PRIORITY_MARK) begin
++        if (model_fill[layer] > PRIORITY_MARK && step_complete(layer)) begin
 +          urgent_count++;
 +          if (pick_next < 0)
 +            pick_next = layer;
@@ -291,7 +322,7 @@
 +            tie_turns++;
 +          last_tie_layer = grant;
 +        end
-+        if (model_pick < 0 && priority_before && grant == plain && model_fill[model_last] > 0 && grant != model_last)
++        if (model_pick < 0 && priority_before && grant == plain && step_complete(model_last) && grant != model_last)
 +          round_robin_returns++;
 +        priority_before = model_pick >= 0;
 +      end
@@ -304,9 +335,20 @@
 +          room = 1'b0;
 +      model_ready = room;
 +
++      // Values and beats that the step takes
++      popped = 0;
++      if (grant >= 0) begin
++        used                = int'(model_offset[grant]) + step_values(grant);
++        popped              = used / 2;
++        model_offset[grant] = used % 2;
++        model_phase[grant]  = (model_phase[grant] + 1) % puncture_period(model_rate[grant]);
++        if (model_pick >= 0 && grant == model_pick && popped == 0)
++          beatless_wins++;
++      end
++
 +      // State of the next cycle
 +      for (int l = 0; l < 3; l++)
-+        model_fill[l] += (model_staged && model_stage_layer == l) - (grant == l);
++        model_fill[l] += (model_staged && model_stage_layer == l) - ((grant == l) ? popped : 0);
 +      model_staged      = taken;
 +      model_stage_layer = sb_layer;
 +      model_step        = grant >= 0;
@@ -338,45 +380,58 @@
 +    wait_cycles(4);
 +  endtask
 +
-+  task automatic test_priority();
-+    frame_spec   spec;
-+    logic [31:0] data;
-+    logic [1:0]  response;
-+    longint      accept_edge;
-+    longint      read_cycle;
-+    bit          ok;
-+    bit          reading;
-+    int          reads;
++  // Known start: core reset, then one frame with layers A, B and C at one rate
++  task automatic priority_start(int rate);
++    frame_spec spec;
 +
-+    // Known start: core reset, then one frame with layers A, B and C at 1/2
++    watchdog_cycles = cycle + 100000;
 +    rst_n = 1'b0;
 +    wait_cycles(8);
 +    rst_n = 1'b1;
 +    wait_cycles(8);
 +    reg_write(REG_CTRL, 32'h7);
++    for (int layer = 0; layer < 3; layer++) begin
++      model_rate[layer]   = rate;
++      model_phase[layer]  = 0;
++      model_offset[layer] = 1'b0;
++    end
 +    model_ready    = sb_ready;
 +    issue_model_on = 1'b1;
-+    spec = new_frame(RATE_1_2, 1, 1, 1, 1);
++    spec = new_frame(rate, 1, 1, 1, 1);
 +    builder.items.push_back(tmcc_item(spec.word()));
 +    builder.items.push_back(beat_item(4'h0, 4'h0, LAYER_DISCARD, 1'b1));
 +    wait_cycles(20);
 +    reg_expect(REG_STATUS, 32'hf, "layers used");
++  endtask
 +
-+    reading = 1'b1;
-+    reads   = 0;
++  bit priority_reading = 1'b0;
++  int fill_reads       = 0;
++
++  task automatic priority_read_fill();
++    logic [31:0] data;
++    logic [1:0]  response;
++    longint      accept_edge;
++    longint      read_cycle;
++    bit          ok;
++
++    while (priority_reading) begin
++      u_axi.read(REG_FILL, data, response, accept_edge, ok);
++      read_cycle = core_edge_of(accept_edge) - 1;
++      if (!ok || !fill_log.exists(read_cycle))
++        fail("FILL read outside the modelled cycles");
++      if (data !== fill_log[read_cycle])
++        fail($sformatf("FILL 0x%06x at cycle %0d, model 0x%06x", data, read_cycle,
++                       fill_log[read_cycle]));
++      fill_reads++;
++    end
++  endtask
++
++  // Beats of the three cases, with FILL read all along
++  task automatic priority_traffic();
++    priority_reading = 1'b1;
++    fill_reads       = 0;
 +    fork
-+      begin
-+        while (reading) begin
-+          u_axi.read(REG_FILL, data, response, accept_edge, ok);
-+          read_cycle = core_edge_of(accept_edge) - 1;
-+          if (!ok || !fill_log.exists(read_cycle))
-+            fail("FILL read outside the modelled cycles");
-+          if (data !== fill_log[read_cycle])
-+            fail($sformatf("FILL 0x%06x at cycle %0d, model 0x%06x", data, read_cycle,
-+                           fill_log[read_cycle]));
-+          reads++;
-+        end
-+      end
++      priority_read_fill();
 +      begin
 +        // Layer A past the mark while B and C wait
 +        priority_pairs(1, 2, 10);
@@ -401,24 +456,41 @@
 +          priority_pairs(1, 2, 1);
 +        end
 +        priority_drained();
-+        reading = 1'b0;
++        priority_reading = 1'b0;
 +      end
 +    join
 +    issue_model_on = 1'b0;
 +
-+    $display("FILL reads %0d, steps A %0d B %0d C %0d", reads, model_steps[0], model_steps[1],
++    $display("FILL reads %0d, steps A %0d B %0d C %0d", fill_reads, model_steps[0], model_steps[1],
 +             model_steps[2]);
-+    $display("priority: %0d wins of one layer, %0d wins of two layers, %0d decisions among three, %0d turns within ties, %0d returns to round robin",
-+             single_wins, tie_wins, triple_decisions, tie_turns, round_robin_returns);
-+    if (single_wins < 5 || tie_wins < 8 || triple_decisions < 8 || tie_turns < 20 ||
-+        round_robin_returns < 2 || reads < 40)
-+      fail("priority cases not all reached");
++    $display("priority: %0d wins of one layer, %0d wins of two layers, %0d decisions among three, %0d turns within ties, %0d returns to round robin, %0d priority steps that took no beat",
++             single_wins, tie_wins, triple_decisions, tie_turns, round_robin_returns, beatless_wins);
 +
 +    // The model leaves out the survivor credit, which 256 steps could reach
 +    for (int layer = 0; layer < 3; layer++)
 +      if (model_steps[layer] >= 256)
 +        fail("priority run too long for the survivor credit");
 +    reg_expect(REG_FILL, 32'h0, "FILL after the priority runs");
++  endtask
++
++  task automatic test_priority();
++    priority_start(RATE_1_2);
++    priority_traffic();
++    if (single_wins < 5 || tie_wins < 8 || triple_decisions < 8 || tie_turns < 20 ||
++        round_robin_returns < 2 || fill_reads < 40)
++      fail("priority cases not all reached");
++    finish_pass();
++  endtask
++
++  // The same beats at rate 7/8, where steps 1, 3 and 5 of the pattern take no
++  // beat, so an urgent layer can keep the priority over a step that leaves
++  // its fill count as it was.
++  task automatic test_priority78();
++    priority_start(RATE_7_8);
++    priority_traffic();
++    if (single_wins < 9 || tie_wins < 25 || triple_decisions < 30 || tie_turns < 80 ||
++        round_robin_returns < 2 || beatless_wins < 40 || fill_reads < 60)
++      fail("priority cases not all reached at rate 7/8");
 +    finish_pass();
 +  endtask
 +
@@ -426,11 +498,12 @@
    // Main
    // ==========================================================================
  
-@@ -1985,6 +2205,7 @@
+@@ -1985,6 +2268,8 @@
        "slow_ts":   test_slow_ts();
        "rs":        test_rs();
        "axi":       test_axi();
 +      "priority":  test_priority();
++      "priority78": test_priority78();
        "gating":    test_gating();
        default:     fail({"unknown test ", test_name});
      endcase

@@ -12,6 +12,37 @@ diff -ruN a/design.json b/design.json
        "+test=tmcc +seed=5",
        "+test=slow_ts +seed=6",
        "+test=rs +seed=7",
+diff -ruN a/flow/config.mk b/flow/config.mk
+--- a/flow/config.mk	2026-12-21 04:11:29.000000000 +0000
++++ b/flow/config.mk	2026-12-22 00:14:51.611967321 +0000
+@@ -66,3 +66,8 @@
+ # and a clock-tree leaf, so groups under four flops keep their multiplexers.
+ export LEAF_GATE_CELL      = sg13g2_slgcp_1
+ export LEAF_GATE_MIN_FLOPS = 4
++
++# A late change must add no leaf gate, because the clock tree of the routed
++# base is frozen. The registers named here keep their enable multiplexer
++# whatever the size of their group.
++export LEAF_GATE_EXCLUDE = u_regs.ctrl_tei_enable_reg
+diff -ruN a/flow/synth.tcl b/flow/synth.tcl
+--- a/flow/synth.tcl	2026-12-21 04:11:29.000000000 +0000
++++ b/flow/synth.tcl	2026-12-22 00:14:51.611967321 +0000
+@@ -48,6 +48,15 @@
+ # Leaf clock gates
+ # ============================================================================
+ 
++# A register named in LEAF_GATE_EXCLUDE loses its enable to a multiplexer
++# here, so the pass below leaves it ungated. Each name must match one flop.
++if {[env_var_exists_and_non_empty LEAF_GATE_EXCLUDE]} {
++  foreach flop $::env(LEAF_GATE_EXCLUDE) {
++    select -assert-count 1 $::env(DESIGN_NAME)/$flop
++    dffunmap -ce-only $::env(DESIGN_NAME)/$flop
++  }
++}
++
+ # Registers that share an enable get one gate. The pass ties its test
+ # enable low, and the gates it made (named after the pass) are then joined
+ # to scan_en, so every leaf is open during scan shift.
 diff -ruN a/rtl/odec.sv b/rtl/odec.sv
 --- a/rtl/odec.sv	2026-12-21 04:11:29.000000000 +0000
 +++ b/rtl/odec.sv	2026-12-21 04:59:07.631907106 +0000
@@ -60,7 +91,7 @@ diff -ruN a/rtl/odec_outer.sv b/rtl/odec_outer.sv
      .read_addr           (cw_b_addr),
 diff -ruN a/rtl/odec_regs.sv b/rtl/odec_regs.sv
 --- a/rtl/odec_regs.sv	2026-12-21 04:11:29.000000000 +0000
-+++ b/rtl/odec_regs.sv	2026-12-21 04:59:07.636380067 +0000
++++ b/rtl/odec_regs.sv	2026-12-22 00:14:51.611967321 +0000
 @@ -27,6 +27,7 @@
  
    output logic        irq,
@@ -77,24 +108,20 @@ diff -ruN a/rtl/odec_regs.sv b/rtl/odec_regs.sv
    logic [2:0]  irq_enable;
    logic [2:0]  irq_status;
    logic [31:0] count [COUNTERS];
-@@ -184,6 +186,24 @@
+@@ -184,6 +186,20 @@
  
    assign ctrl_layer_en = ctrl;
  
 +  // Transport error indicator enable, CTRL bit 3
-+  // The reset term changes nothing, because the flop is held in reset then.
-+  // It keeps the hold path from being a plain mux, so synthesis gives the
-+  // bit no enable. Sharing write_ctrl with the layer enables would make a
-+  // group of four flops and a new leaf clock gate.
-+  logic tei_enable_next;
-+
-+  assign tei_enable_next = axi_rst_n & (write_ctrl ? s_axi_wdata[3] : tei_enable);
-+
++  // Loaded on write_ctrl like the layer enables, which makes a group of four
++  // that synthesis would put behind a new leaf clock gate. The clock tree is
++  // frozen for the late change, so flow/config.mk lists this register in
++  // LEAF_GATE_EXCLUDE and it keeps its enable multiplexer.
 +  always_ff @(posedge axi_clk or negedge axi_rst_n) begin
 +    if (!axi_rst_n)
 +      tei_enable <= 1'b0;
-+    else
-+      tei_enable <= tei_enable_next;
++    else if (write_ctrl)
++      tei_enable <= s_axi_wdata[3];
 +  end
 +
 +  assign ctrl_tei_enable = tei_enable;
@@ -102,7 +129,7 @@ diff -ruN a/rtl/odec_regs.sv b/rtl/odec_regs.sv
    // ==========================================================================
    // Counters
    // ==========================================================================
-@@ -219,7 +239,7 @@
+@@ -219,7 +235,7 @@
    always_comb begin
      case (s_axi_araddr)
        ADDR_ID:         read_value = BLOCK_ID;

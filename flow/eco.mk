@@ -80,7 +80,9 @@ $(ECO_BUILD)/$(1)/tree/design.json: $(ECO_BUILD)/$(1)/tree.stamp
 $(ECO_BUILD)/$(1)/design.json: $(ECO_BUILD)/$(1)/tree/design.json scripts/eco_design.py
 	$$(PYTHON) scripts/eco_design.py $$< --root $(ECO_BUILD)/$(1)/tree --out $$@
 
-# Synthesis of the patched RTL with the base's script and settings
+# Synthesis of the patched RTL with the tree's copy of the base's script and
+# settings. A patch may add a setting there (eco2 keeps its new flop off a
+# leaf clock gate) and leaves the base's own settings as they are.
 $(ECO_BUILD)/$(1)/synth/1_2_yosys.v: $(ECO_BUILD)/$(1)/tree/design.json
 	rm -rf $(ECO_BUILD)/$(1)/synth
 	$$(call eco_orfs,$(ECO_BUILD)/$(1)/synth,$(ECO_BUILD)/$(1)/tree) synth

@@ -21,3 +21,5 @@ release_1_0_eco1,2026-12-21,a570b94 on route_07,signoff --release (odec_eco1),0.
 release_1_0_eco2,2026-12-21,a570b94 on route_07,signoff --release (odec_eco2),0.350,0.000,0.033,,0,779784,30387
 slack_01_fix,2026-12-22,756c638-dirty on route_07,post-route stage on 9_route.odb (judged one mode and corner a session),0.363,,0.033,,0,,
 slack_01_eco2,2026-12-22,756c638-dirty on route_07,ECO 2 stage on final.odb (judged one mode and corner a session),0.350,,0.033,,0,,
+eco2_04,2026-12-22,756c638-dirty on route_07,eco stage; equiv fails,0.396,,,,,,30260
+eco2_05,2026-12-22,756c638-dirty on route_07,eco stage; equiv and frozen pass,0.389,,,,,,30260

@@ -481,6 +481,18 @@ def checked_plan(args, patched, patched_sim, routed, routed_sim, roots, chains, 
         for mapper, model, model_sim in plan["checks"]:
             failed += check_reused(patched, patched_sim, model, model_sim, mapper.reused,
                                    Path(args.work) / f"{tag}{round_index}_{len(failed)}")
+
+        # A cut pairs nets by their simulated values alone, which an address
+        # decode can match by chance, so each pair is proved with the new
+        # registers at 0 before its routed net takes the new driver.
+        if plan["edit"].cuts:
+            zero = dict(held)
+            for flop in patched.flops():
+                if flop not in routed.cells:
+                    zero[f"Q:{flop}"] = 0
+            pairs = [(net, root, False) for net, root in sorted(plan["edit"].cuts.items())]
+            failed += check_reused(patched, Simulator(patched, zero), routed, routed_sim, pairs,
+                                   Path(args.work) / f"{tag}{round_index}_cuts")
         plan["checked"] = sum(len(mapper.reused) for mapper, _, _ in plan["checks"])
         if not failed:
             plan["selftest"] = None
@@ -583,7 +595,7 @@ def min_cut(edges, capacity, source, sink):
 # net: the routed net gets a new driver, and its fan-out is kept. The cut
 # points are the fewest such nets that separate the new registers from the
 # changed old endpoints, where mending an endpoint alone costs MEND_COST.
-def find_cuts(patched, patched_sim, routed, routed_sim, new_flops, held):
+def find_cuts(patched, patched_sim, routed, routed_sim, new_flops, held, blocked):
     if not new_flops:
         return {}
     zero = dict(held)
@@ -608,7 +620,7 @@ def find_cuts(patched, patched_sim, routed, routed_sim, new_flops, held):
     candidates = {}
     for net in changed:
         value = zero_sim.value(net)
-        if value in (0, ALL_ONES) or value not in index:
+        if value in (0, ALL_ONES) or value not in index or net in blocked:
             continue
         roots = {buffer_root(routed, other) for other in index[value]}
         roots = [root for root in roots if routed.driver.get(root, ("port",))[0] != "port"
@@ -703,7 +715,7 @@ def build_edit(args, patched, patched_sim, routed, routed_sim, roots, chains, re
 
     # Cut points get new drivers first
     if use_cuts:
-        cuts = find_cuts(patched, patched_sim, routed, routed_sim, new_flops, held)
+        cuts = find_cuts(patched, patched_sim, routed, routed_sim, new_flops, held, blocked)
         siblings = cut_siblings(routed, routed_sim, set(cuts.values()))
         pairs = [(net, root, inverted) for net, (root, inverted) in sorted(siblings.items())]
         for net, _, _ in check_reused(routed, routed_sim, routed, routed_sim, pairs,
