@@ -23,3 +23,4 @@ slack_01_fix,2026-12-22,756c638-dirty on route_07,post-route stage on 9_route.od
 slack_01_eco2,2026-12-22,756c638-dirty on route_07,ECO 2 stage on final.odb (judged one mode and corner a session),0.350,,0.033,,0,,
 eco2_04,2026-12-22,756c638-dirty on route_07,eco stage; equiv fails,0.396,,,,,,30260
 eco2_05,2026-12-22,756c638-dirty on route_07,eco stage; equiv and frozen pass,0.389,,,,,,30260
+power_01,2026-12-22,756c638-dirty on route_07's 6_placed.odb,clock-tree power study (estimates; xr committed as caee2ca),,,,,,,

@@ -167,8 +167,8 @@ dict set branch_nets axi_clk [[$block findBTerm axi_clk] getNet]
 # one load to seven, so a gate drives only the short wire to its drive
 # buffer, which feeds up to eight leaf buffers of seven registers each.
 # Where a gate drove one leaf buffer (route_07), registers lie so sparse
-# that a leaf held three on average, and the 1,505 cloned gates with the
-# tap trees above them took 11 of the 18.4 mW of clock power. Registers
+# that a leaf held three on average, and the 1,777 leaf gates with the
+# tap trees above them took 11.6 of the 18.4 mW of clock power. Registers
 # without a leaf gate get a balance gate whose enable is tied high. Macro
 # clock pins stay on the tree above the gates, so they are clocked a little
 # early, which their read paths use.
