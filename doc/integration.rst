@@ -349,7 +349,7 @@ the data of uncorrectable packets only while software sets the new bit.
 11 Revisions
 ============
 
-Three revisions are delivered as release 1.0 (tag v1.0): the base and the
+Three revisions are delivered as release 1.0 (commit 756c638): the base and the
 two late changes, each patched into the base's routed database. Each passed
 sign-off in run route_07 and again with the release bars. Their figures are given below with
 the run that made each. Timing is sign-off's worst slack over the paths of

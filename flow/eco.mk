@@ -30,7 +30,7 @@ ECO_LEFS       := $(KIT_REF)/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
 .PHONY: eco eco-views eco-checks eco-signoff $(ECO_REVISIONS) \
   $(foreach rev,$(ECO_REVISIONS),views-$(rev) checks-$(rev) signoff-$(rev) \
     scan-shift-$(rev) idle-power-$(rev) clock-check-$(rev) xcheck-$(rev) check-layout-$(rev) \
-    agreement-$(rev))
+    check-footprint-$(rev) agreement-$(rev))
 
 eco: $(ECO_REVISIONS)
 eco-views: $(addprefix views-,$(ECO_REVISIONS))
@@ -169,7 +169,11 @@ xcheck-$(1): $(ECO_BUILD)/$(1)/tree/design.json
 check-layout-$(1): check-floorplan-selftest $(ECO_BUILD)/$(1)/pnr/final.odb
 	$$(PYTHON) scripts/check_floorplan.py --layout --def $(ECO_BUILD)/$(1)/pnr/final.def
 
-checks-$(1): xcheck-$(1) scan-shift-$(1) idle-power-$(1) clock-check-$(1) check-layout-$(1)
+check-footprint-$(1): check-footprint-selftest $(ECO_BUILD)/$(1)/views.stamp
+	$$(PYTHON) scripts/check_footprint.py $$(FOOTPRINT_REFERENCE) --lef $(ECO_BUILD)/$(1)/views/odec.lef \
+	  --def $(ECO_BUILD)/$(1)/pnr/final.def
+
+checks-$(1): xcheck-$(1) scan-shift-$(1) idle-power-$(1) clock-check-$(1) check-layout-$(1) check-footprint-$(1)
 
 signoff-$(1): views-$(1)
 	$$(SIGNOFF) run signoff/odec_$(1).toml -j $$(SIGNOFF_CORES) $$(SIGNOFF_ARGS)

@@ -61,10 +61,14 @@ this is a release of over 10,000 cells``); route_07's sign-off ran them and
 they passed. No configuration has an [[extra_bench]], so the bench,
 coverage and mutants checks judged the same runs as in route_07.
 
-3 Tag
-=====
+3 Release commit
+================
 
-The tag v1.0 is set on the commit that adds this record. That commit and
-a570b94 differ only in records and documents (README, doc/integration.rst,
-runs/), so the tagged tree rebuilds what route_07 built and these runs
-judged.
+Release 1.0 is commit 756c638, the commit that adds this record. A tag
+v1.0 was set on it but is not in the repository, so the release is named
+by its commit. That commit and a570b94 differ only in records and
+documents (README, doc/integration.rst, runs/), so its tree rebuilds what
+route_07 built and these runs judged. To rebuild release 1.0, check out
+756c638 in a fresh clone with an empty build folder and run ``make signoff
+SIGNOFF_ARGS=--record NUM_CORES=8 OPENROAD_THREADS=8``, then ``signoff run
+signoff/NAME.toml --release`` on each configuration.
