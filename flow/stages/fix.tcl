@@ -82,6 +82,21 @@ proc unbuffered_outputs {} {
   return $ports
 }
 
+# Slew, capacitance and fanout misses on the loaded extraction, every
+# corner, with scan_en free so that its nets are checked too. route_08's
+# last round rerouted a scan_en buffer's net to 309 fF against 300 fF at
+# the slow corner, and no round followed because slack was met.
+proc electrical_misses {} {
+  global reports_dir
+  flow_view
+  set report $reports_dir/fix_electrical.rpt
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
+  set stream [open $report]
+  set misses [regexp -all {\(VIOLATED\)} [read $stream]]
+  close $stream
+  return $misses
+}
+
 proc antenna_nets {report} {
   set names {}
   set stream [open $report]
@@ -104,6 +119,7 @@ set block [ord::get_db_block]
 
 set spef [extract_corners $results_dir/9_route.odb before]
 set before [slack_record $results_dir/9_route.odb $spef]
+set electrical_before [electrical_misses]
 check_antennas -report_file $reports_dir/fix_antennas_before.rpt
 set antenna_before [antenna_nets $reports_dir/fix_antennas_before.rpt]
 
@@ -496,8 +512,9 @@ set route_args     [list -output_drc $drc_report -drc_report_iter_step 10 -verbo
 
 set record    $before
 set outputs   [unbuffered_outputs]
+set electrical $electrical_before
 utl::info FLW 72 "before: setup [worst_of $before setup] ns, hold [worst_of $before hold] ns,\
-  [llength $outputs] unbuffered outputs"
+  [llength $outputs] unbuffered outputs, $electrical slew, load or fanout misses"
 set antenna_nets_left $antenna_before
 set rerouted 0
 set markers  0
@@ -509,7 +526,7 @@ set clock_history {}
 lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
 if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $outputs]
-    || [llength $antenna_nets_left] || $clock_edits} {
+    || [llength $antenna_nets_left] || $clock_edits || $electrical} {
   remove_fillers
   set origin [cell_locations]
 }
@@ -518,7 +535,7 @@ while {$repairs < $repair_rounds} {
   set setup_worst [worst_of $record setup]
   set hold_worst  [worst_of $record hold]
   if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $outputs]
-      && ![llength $antenna_nets_left] && !$clock_edits} {
+      && ![llength $antenna_nets_left] && !$clock_edits && !$electrical} {
     break
   }
   set round_origin [cell_locations]
@@ -577,8 +594,10 @@ while {$repairs < $repair_rounds} {
   write_db $results_dir/10_fix_round.odb
   set spef [extract_corners $results_dir/10_fix_round.odb round_$repairs]
   set record [slack_record $results_dir/10_fix_round.odb $spef]
+  set electrical [electrical_misses]
   lappend history [list $repairs [worst_of $record setup] [worst_of $record hold]]
-  utl::info FLW 73 "round $repairs: setup [worst_of $record setup] ns, hold [worst_of $record hold] ns"
+  utl::info FLW 73 "round $repairs: setup [worst_of $record setup] ns, hold [worst_of $record hold] ns,\
+    $electrical slew, load or fanout misses"
   lassign [late_tap_buffers] clock_latest upsize_taps
   lappend clock_history [list $repairs $clock_latest [llength $upsize_taps]]
   utl::info FLW 78 [format "round %d: latest clock sink %.3f ns, %d tap buffers to sg13g2_buf_8" \
@@ -652,6 +671,8 @@ puts $record "  \"nets_rerouted\": $rerouted,"
 puts $record "  \"route_rounds\": $rounds,"
 puts $record "  \"antenna_nets_before\": [json_names $antenna_before],"
 puts $record "  \"antenna_nets_after\": [json_names $antenna_after],"
+puts $record "  \"electrical_misses_before\": $electrical_before,"
+puts $record "  \"electrical_misses_after\": $electrical,"
 puts $record "  \"router_markers\": $markers"
 puts $record "}"
 close $record
