@@ -148,8 +148,12 @@ round while any remain (the commit that adds this record). Run on a copy of this
 the first round (the buffers that round added for two fanout misses got
 long routes), 1 after the second (the load that sign-off failed) and none
 after a third round, which the old stage did not run. Setup stayed 0.493
-ns and hold 0.035 ns, with 206 buffers added in place of 205. Sign-off was
-not run on that database.
+ns and hold 0.035 ns, with 206 buffers added in place of 205. On that
+database, after the final stage, ``signoff run signoff/odec.toml --only
+electrical`` gave ``PASS electrical 19 of 19 items passed``, and ``--only
+timing`` passed all eight checks of the timing group (slack 39 of 39,
+setup 0.493 ns at slow, hold 0.035 ns at fast, skew 0.495 ns). No other
+sign-off group was run on it.
 ``sta::max_fanout_violation_count`` crashed OpenSTA (signal 11 in
 ``CheckFanouts::check``) on that database, so the count reads
 ``report_check_types -violators``.

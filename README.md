@@ -60,9 +60,10 @@ Open:
   post-route stage never counted slew, load or fanout misses, and stopped
   once slack was met. It now counts them on each round's extraction and
   repairs while any remain. On a copy of route_08's routed database it
-  left none after a third round, with setup and hold unchanged
-  (runs/route_08.rst, section 6); sign-off has not judged that database,
-  and the change has not run in a full build.
+  left none after a third round, with setup and hold unchanged, and
+  sign-off's timing group (electrical, slack, clocks, constraints) passed
+  on it (runs/route_08.rst, section 6). The change has not run in a full
+  build.
 * ECO 1 ends 7 ps over the insertion target and 10 ps over the skew target,
   at the TMCC capture registers on the free clk branch, which are the
   latest sinks of all three revisions.
