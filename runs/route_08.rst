@@ -162,7 +162,11 @@ The latest sinks of all three revisions are the TMCC capture registers
 ``u_input.u_tmcc.frame_word`` behind one clone gate on the free clk branch,
 2.593 ns on the base. The late change 1 made them 15 ps later (2.607 ns),
 over the insertion target of 2.6 ns, and its skew 0.510 ns is over the
-0.5 ns target; both are within the specification's 2.7 and 0.6 ns.
+0.5 ns target; both are within the specification's 2.7 and 0.6 ns. On the
+base's slow extraction, without derates, their clock passes a fanout split
+buffer (``clock_split_3``, 0.325 ns) below a tap of the free clk branch
+that drives more than eight cluster buffers, and the free branch's top
+H-tree buffer, an ``sg13g2_buf_8``, takes 0.475 ns from the root.
 
 7 Not run
 =========
