@@ -687,6 +687,8 @@ every register clock pin has the same depth below the root gates:
   gates above twelve (at most four). The free ``clk`` branch, which runs
   while the decoder is idle, gets one level less. Every tap drives its gates
   through one level of cluster buffers of up to seven gates within 150 um.
+  A tap whose gates would need more than eight cluster buffers is halved
+  again, at most twice, so that no tap needs a further fanout level.
 * The H-trees of the free ``clk`` branch and of ``axi_clk`` use
   ``sg13g2_buf_8`` throughout, and their cluster buffers are
   ``sg13g2_buf_4``, to cut the idle standard-cell power, which the

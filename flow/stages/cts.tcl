@@ -319,7 +319,22 @@ detailed_placement
 # tap holds about twelve gates. The free clk branch, which runs while the
 # decoder idles, gets one level less, and its H-tree and that of axi_clk
 # use sg13g2_buf_8 throughout.
+#
+# A tap whose gates need more cluster buffers than the fanout limit of 8
+# got a further level of split buffers below it (FLW 43), each at the
+# centre of up to seven cluster buffers however far apart. In route_08 the
+# free clk taps with that level were 0.10 to 0.25 ns later than those
+# without, and held the latest sinks of the run (2.593 ns at slow against
+# 2.197 ns for the earliest of the branch); the latest sat 460 um of wire
+# away from their tap through a split buffer. Such a tap is halved again
+# instead, at most two levels further, so that its buffers sit at the
+# centres of the halves. Only those taps deepen: a whole branch deepened
+# until every tap was within the limit took the free clk tree from three
+# levels to five, 24 more free-running buffers.
 set htree_depth 4
+set htree_extra 2
+set tap_fanout  8
+set deep_taps   0
 set tap_nets    {}
 
 # A buffer at x, y on net, driving a new net with no loads yet
@@ -335,18 +350,10 @@ proc tree_buffer {net name x y master} {
   return $output
 }
 
-proc htree {net name box sinks depth {strong 1}} {
+# The box is halved across its longer side, and the sinks with it: a list
+# of half box, sinks in it, for the lower half and then the upper
+proc halve_sinks {box sinks} {
   lassign $box x0 y0 x1 y1
-  set master [expr {$depth >= 2 && $strong ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
-  set output [tree_buffer $net $name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $master]
-  if {$depth == 0} {
-    foreach iterm $sinks {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    lappend ::tap_nets [$output getName]
-    return
-  }
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   if {$x1 - $x0 >= $y1 - $y0} {
     set middle [expr {($x0 + $x1) / 2.0}]
@@ -360,14 +367,34 @@ proc htree {net name box sinks depth {strong 1}} {
   set lower {}
   set upper {}
   foreach iterm $sinks {
-    set place [lindex [[$iterm getInst] getLocation] $axis]
-    if {$place < $middle * $dbu} {
+    if {[lindex [[$iterm getInst] getLocation] $axis] < $middle * $dbu} {
       lappend lower $iterm
     } else {
       lappend upper $iterm
     }
   }
-  foreach half $halves part [list $lower $upper] suffix {0 1} {
+  list [lindex $halves 0] $lower [lindex $halves 1] $upper
+}
+
+proc htree {net name box sinks depth {strong 1}} {
+  lassign $box x0 y0 x1 y1
+  set master [expr {$depth >= 2 && $strong ? "sg13g2_buf_16" : "sg13g2_buf_8"}]
+  set output [tree_buffer $net $name [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}] $master]
+  if {$depth <= 0} {
+    set clusters [llength [groups_by_place $sinks $::leaf_size 150]]
+    if {$clusters <= $::tap_fanout || $depth <= -$::htree_extra || [llength $sinks] < 2} {
+      foreach iterm $sinks {
+        $iterm disconnect
+        $iterm connect $output
+      }
+      lappend ::tap_nets [$output getName]
+      if {$depth < 0} {
+        incr ::deep_taps
+      }
+      return
+    }
+  }
+  foreach {half part} [halve_sinks $box $sinks] suffix {0 1} {
     if {[llength $part]} {
       htree $output ${name}$suffix $half $part [expr {$depth - 1}] $strong
     }
@@ -399,9 +426,10 @@ dict for {branch net} $branch_nets {
   } elseif {$branch eq "axi_clk"} {
     set strong 0
   }
-  utl::info FLW 53 [format "%s: H-tree of %d levels over %.0f %.0f %.0f %.0f um, %d sinks" \
-    $branch $depth {*}$box [llength $sinks]]
+  set ::deep_taps 0
   htree $net ${branch}_htree_ $box $sinks $depth $strong
+  utl::info FLW 53 [format "%s: H-tree of %d levels over %.0f %.0f %.0f %.0f um, %d sinks, %d taps deeper" \
+    $branch $depth {*}$box [llength $sinks] $::deep_taps]
 }
 utl::info FLW 48 "[llength $tap_nets] H-tree taps"
 
