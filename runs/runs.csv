@@ -28,3 +28,4 @@ route_08,2026-12-22,0f1ed77,signoff (odec); FAIL electrical (one load 309 of 300
 route_08_eco1,2026-12-22,0f1ed77 on route_08,signoff (odec_eco1); PASS,0.306,0.000,0.037,,0,745800,30147
 route_08_eco2,2026-12-22,0f1ed77 on route_08,signoff (odec_eco2); PASS,0.487,0.000,0.039,,0,745388,30260
 fix_01,2026-12-22,e0b4d9a-dirty on route_08's 9_route.odb,post-route stage counting slew load and fanout misses; 0 left after round 3; signoff --only timing PASS,0.493,,0.035,,0,,
+clock_02,2026-12-22,3ffcb7e-dirty on route_08's 6_placed.odb,tree and global-route stages; taps over the fanout limit halved again (xw committed as 4cb0cd2); estimates,,,,0,,,
