@@ -298,8 +298,10 @@ utl::info FLW 82 "routed: setup [worst_of $routed setup] ns, hold [worst_of $rou
 # routed. Setup is repaired with a margin, because on ECO 1 one round at
 # 0.02 ns estimated +0.071 ns and read -0.000 ns after routing. Slack is
 # rounded to the ps, so a setup within 5 ps of the base's is repaired too.
+# Hold is repaired below 0.02 ns, the base's own floor, or below the
+# base's hold where that is less.
 set setup_base    [expr {min(0.0, [worst_of $before setup])}]
-set hold_base     [expr {min(0.0, [worst_of $before hold])}]
+set hold_base     [expr {min(0.02, [worst_of $before hold])}]
 set setup_margin  0.08
 set repair_rounds 3
 

@@ -502,7 +502,13 @@ set clock_edits [expr {$removed_count + [dict size $clock_pads]}]
 # routed, because the repair cannot see the wires of the nets it changes.
 # A margin of 0.03 ns on hold covers those. Parasitics here match
 # sign-off's to the ps.
+#
+# Hold is repaired while any corner is under 0.02 ns, not only below
+# zero, to leave room for the late changes' new sinks. The first build of
+# release 1.1's tree came out of routing at 0.006 ns, which the repair
+# then left alone, and ended at 0.018 ns.
 set hold_margin    0.03
+set hold_floor     0.02
 set setup_margin   0.02
 set repair_rounds  3
 set antenna_margin 10
@@ -525,7 +531,7 @@ set history  {}
 set clock_history {}
 lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
-if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $outputs]
+if {[worst_of $before setup] < 0 || [worst_of $before hold] < $hold_floor || [llength $outputs]
     || [llength $antenna_nets_left] || $clock_edits || $electrical} {
   remove_fillers
   set origin [cell_locations]
@@ -534,7 +540,7 @@ if {[worst_of $before setup] < 0 || [worst_of $before hold] < 0 || [llength $out
 while {$repairs < $repair_rounds} {
   set setup_worst [worst_of $record setup]
   set hold_worst  [worst_of $record hold]
-  if {$setup_worst >= 0 && $hold_worst >= 0 && ![llength $outputs]
+  if {$setup_worst >= 0 && $hold_worst >= $hold_floor && ![llength $outputs]
       && ![llength $antenna_nets_left] && !$clock_edits && !$electrical} {
     break
   }
@@ -560,7 +566,7 @@ while {$repairs < $repair_rounds} {
   # Tap buffers given back sg13g2_buf_8 clock their leaves earlier, which
   # the round's record cannot show, so hold is repaired on their wires as
   # extracted, with the new drive
-  if {$hold_worst < 0 || $taps_resized} {
+  if {$hold_worst < $hold_floor || $taps_resized} {
     repair_hold -hold_margin $hold_margin -setup_margin 0 -max_utilization 65
   }
   place_new_cells $round_origin
