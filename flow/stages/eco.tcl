@@ -298,9 +298,10 @@ utl::info FLW 82 "routed: setup [worst_of $routed setup] ns, hold [worst_of $rou
 # routed. Setup is repaired with a margin, because on ECO 1 one round at
 # 0.02 ns estimated +0.071 ns and read -0.000 ns after routing. Slack is
 # rounded to the ps, so a setup within 5 ps of the base's is repaired too.
-# Hold is repaired below 0.02 ns, the base's own floor, or below the
-# base's hold where that is less.
-set setup_base    [expr {min(0.0, [worst_of $before setup])}]
+# Setup is repaired below 0.2 ns and hold below 0.02 ns, the margins that
+# the base keeps, or below the base's own slack where that is less. With
+# a floor of zero, ECO 1 on route_09 stopped at 0.092 ns.
+set setup_base    [expr {min(0.2, [worst_of $before setup])}]
 set hold_base     [expr {min(0.02, [worst_of $before hold])}]
 set setup_margin  0.08
 set repair_rounds 3
@@ -316,7 +317,7 @@ for {set repair 0} {$repair < $repair_rounds} {incr repair} {
   repair_design -slew_margin 5 -cap_margin 5
   if {$repair_setup} {
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-    repair_timing -setup -setup_margin $setup_margin -max_utilization 65
+    repair_timing -setup -setup_margin [expr {$setup_base + $setup_margin}] -max_utilization 65
     unset_case_analysis [get_ports {scan_en test_mode}]
   }
   if {$repair_hold} {
