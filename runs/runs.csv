@@ -29,3 +29,7 @@ route_08_eco1,2026-12-22,0f1ed77 on route_08,signoff (odec_eco1); PASS,0.306,0.0
 route_08_eco2,2026-12-22,0f1ed77 on route_08,signoff (odec_eco2); PASS,0.487,0.000,0.039,,0,745388,30260
 fix_01,2026-12-22,e0b4d9a-dirty on route_08's 9_route.odb,post-route stage counting slew load and fanout misses; 0 left after round 3; signoff --only timing PASS,0.493,,0.035,,0,,
 clock_02,2026-12-22,3ffcb7e-dirty on route_08's 6_placed.odb,tree and global-route stages; taps over the fanout limit halved again (xw committed as 4cb0cd2); estimates,,,,0,,,
+route_09a,2026-12-22,4cb0cd2,stopped in the final stage: post-route hold 0.018 ns under the 20 ps target (hold floor added as db886be),0.477,,0.018,0,0,,
+route_09,2026-12-22,db886be,signoff (odec); PASS,0.483,0.000,0.050,0,0,746390,29926
+route_09_eco1,2026-12-22,db886be on route_09,signoff (odec_eco1); PASS; setup under the 0.2 ns target (setup floor added as 5b747f9),0.092,0.000,0.050,,0,746965,30147
+route_09_eco2,2026-12-22,db886be on route_09,signoff (odec_eco2); PASS,0.339,0.000,0.050,,0,746591,30260
