@@ -30,13 +30,18 @@ proc extract_routed {spef corners} {
   }
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $rcx_rules
-  write_spef $spef.spef
+  # The unscaled file is named by the corners of this session, because the
+  # report sessions of the routed block run side by side, one corner each,
+  # with one prefix: in route_10 the fast session deleted the slow one's
+  # file while the slow session read it.
+  set raw ${spef}_[join $corners _]_unscaled.spef
+  write_spef $raw
 
-  set stream [open $spef.spef]
+  set stream [open $raw]
   set text [read $stream]
   close $stream
   if {![regexp -line {^\*C_UNIT\s+(\S+)\s+(\S+)} $text -> value unit]} {
-    utl::error FLW 94 "no capacitance unit in $spef.spef"
+    utl::error FLW 94 "no capacitance unit in $raw"
   }
   foreach corner $corners {
     set scaled [format %g [expr {$value * $corner_cap_scale($corner)}]]
@@ -44,7 +49,7 @@ proc extract_routed {spef corners} {
     puts -nonewline $stream [regsub -line {^\*C_UNIT\s+.*$} $text "*C_UNIT $scaled $unit"]
     close $stream
   }
-  file delete $spef.spef
+  file delete $raw
 }
 
 # ============================================================================
