@@ -349,41 +349,45 @@ the data of uncorrectable packets only while software sets the new bit.
 11 Revisions
 ============
 
-Three revisions are delivered as release 1.0 (commit 756c638): the base and the
-two late changes, each patched into the base's routed database. Each passed
-sign-off in run route_07 and again with the release bars. Their figures are given below with
-the run that made each. Timing is sign-off's worst slack over the paths of
-each mode, with the extracted parasitics of the routed block. IR drop is
-sign-off's static drop at the workload's power, fed at the TopMetal2 pins.
-Clock figures are the project's clock check at the slow corner, and the idle
-ratio is the project's idle-power check at the typical corner. The SRAMs are
-timed on the kit's slow, typical and fast views, so no figure rests on a
-typical-only model. Macro power in the workload comes from their Liberty
-views, which sign-off reads as they are.
+Three revisions are delivered as release 1.1 (commit 72d85a1): the base and
+the two late changes, each patched into the base's routed database. Each
+passed sign-off in run route_11 and again with the release bars. Release 1.1
+keeps release 1.0's outline, pins and macro placements, so it replaces 1.0
+(commit 756c638) without a change in the parent. Their figures are given
+below with the run that made each. Timing is sign-off's worst slack over
+the paths of each mode, with the extracted parasitics of the routed block.
+IR drop is sign-off's static drop at the workload's power, fed at the
+TopMetal2 pins. Clock figures are the project's clock check at the slow
+corner, and the idle ratio is the project's idle-power check at the typical
+corner. The SRAMs are timed on the kit's slow, typical and fast views, so no
+figure rests on a typical-only model. Macro power in the workload comes from
+their Liberty views, which sign-off reads as they are.
 
 ==============================  ==================  ==================  ==================
-Figure                          Base (route_07)     ECO 1 (route_07)    ECO 2 (route_07)
+Figure                          Base (route_11)     ECO 1 (route_11)    ECO 2 (route_11)
 ==============================  ==================  ==================  ==================
-WNS func, slow                  0.363 ns            0.151 ns            0.350 ns
-Hold func, slow                 0.171 ns            0.173 ns            0.171 ns
-WNS func, typical               2.012 ns            2.012 ns            2.011 ns
-Hold func, typical              0.087 ns            0.087 ns            0.088 ns
-WNS func, fast                  2.747 ns            2.747 ns            2.746 ns
-Hold func, fast                 0.033 ns            0.033 ns            0.033 ns
-WNS shift, slow                 7.330 ns            6.416 ns            5.926 ns
-Hold shift, slow                0.171 ns            0.173 ns            0.171 ns
-WNS shift, typical              7.621 ns            7.113 ns            6.878 ns
-Hold shift, typical             0.087 ns            0.087 ns            0.088 ns
-WNS shift, fast                 7.794 ns            7.516 ns            7.400 ns
-Hold shift, fast                0.033 ns            0.033 ns            0.033 ns
-IR drop, VDD                    0.14%               0.14%               0.14%
-Workload power                  33.65 mW            33.68 mW            33.65 mW
-Idle ratio                      14.88%              14.90%              14.89%
-Skew, slow                      0.430 ns            0.429 ns            0.432 ns
-Insertion delay, slow           2.612 ns            2.608 ns            2.612 ns
-Cells added / moved                                 88 / 1              33 / 0
+WNS func, slow                  0.483 ns            0.453 ns            0.339 ns
+Hold func, slow                 0.108 ns            0.107 ns            0.108 ns
+WNS func, typical               1.895 ns            1.895 ns            1.895 ns
+Hold func, typical              0.117 ns            0.117 ns            0.117 ns
+WNS func, fast                  2.655 ns            2.655 ns            2.655 ns
+Hold func, fast                 0.050 ns            0.050 ns            0.050 ns
+WNS shift, slow                 4.506 ns            3.634 ns            4.507 ns
+Hold shift, slow                0.108 ns            0.107 ns            0.108 ns
+WNS shift, typical              5.937 ns            5.449 ns            5.938 ns
+Hold shift, typical             0.117 ns            0.117 ns            0.117 ns
+WNS shift, fast                 6.763 ns            6.495 ns            6.763 ns
+Hold shift, fast                0.050 ns            0.050 ns            0.050 ns
+IR drop, VDD                    0.13%               0.13%               0.13%
+Workload power                  25.80 mW            25.83 mW            25.81 mW
+Idle ratio                      13.24%              13.29%              13.27%
+Skew, slow                      0.428 ns            0.427 ns            0.436 ns
+Insertion delay, slow           2.400 ns            2.400 ns            2.408 ns
+Cells added / moved                                 83 / 1              27 / 0
 ==============================  ==================  ==================  ==================
 
 TNS is 0 in every mode and corner of the three revisions, since no path
-fails. The base's clock figures at typical and fast are 1.674 and 1.134 ns
-of insertion and 0.284 and 0.198 ns of skew.
+fails. The base's clock figures at typical and fast are 1.513 and 1.017 ns
+of insertion and 0.272 and 0.185 ns of skew. Release 1.0's base had
+33.65 mW of workload power, an idle ratio of 14.88%, 2.612 ns of insertion
+and 0.430 ns of skew (run route_07).

@@ -36,3 +36,6 @@ route_09_eco2,2026-12-22,db886be on route_09,signoff (odec_eco2); PASS,0.339,0.0
 route_10,2026-12-22,5b747f9,FAIL: the base's slow timing report lost its SPEF to the fast one (FLW 94); base left out of sign-off (fixed as 72d85a1),0.483,,0.050,0,0,,29926
 route_10_eco1,2026-12-22,5b747f9 on route_10,signoff (odec_eco1); PASS; setup floor 0.2 ns: 0.453 ns from 0.092 ns,0.453,0.000,0.050,,0,,30147
 route_10_eco2,2026-12-22,5b747f9 on route_10,signoff (odec_eco2); PASS,0.340,0.000,0.050,,0,,30260
+route_11,2026-12-22,72d85a1,signoff (odec); PASS; release PASS,0.483,0.000,0.050,0,0,746390,29926
+route_11_eco1,2026-12-22,72d85a1 on route_11,signoff (odec_eco1); PASS; release PASS,0.453,0.000,0.050,,0,746974,30147
+route_11_eco2,2026-12-22,72d85a1 on route_11,signoff (odec_eco2); PASS; release PASS,0.339,0.000,0.050,,0,746591,30260

@@ -24,7 +24,7 @@ odec_eco1,bench_idle_end_ns,28472.6
 odec_eco1,bench_idle_start_ns,131.2
 odec_eco1,bench_workload_end_ns,2.17512e+06
 odec_eco1,bench_workload_start_ns,1.05059e+06
-odec_eco1,cell_area_um2,746965
+odec_eco1,cell_area_um2,746974
 odec_eco1,core_area_um2,3.15758e+06
 odec_eco1,die_area_um2,3.23664e+06
 odec_eco1,excepted_endpoints,10932
@@ -32,11 +32,11 @@ odec_eco1,exceptions,5
 odec_eco1,hold_slack_ns,0.050111
 odec_eco1,max_delays_ns,8.203
 odec_eco1,period_ns,8.203
-odec_eco1,power_mw,25.8322
-odec_eco1,setup_slack_ns,0.091685
+odec_eco1,power_mw,25.832
+odec_eco1,setup_slack_ns,0.452851
 odec_eco1,synth_cells,30147
 odec_eco1,timed_endpoints,42850
-odec_eco1,wire_length_um,2.63814e+06
+odec_eco1,wire_length_um,2.63815e+06
 odec_eco2,bench_cycles,277143
 odec_eco2,bench_decoded_mbps,60.953
 odec_eco2,bench_idle_end_ns,28472.6

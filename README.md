@@ -8,7 +8,7 @@ byte deinterleaver with energy-dispersal removal, and an RS(204,188) decoder
 that tags each packet with its layer and flags the uncorrectable ones. It is
 implemented flat in IHP SG13G2 at 121.905 MHz with nine kit SRAMs.
 
-![Routed ODEC, run route_08](runs/route_08.png)
+![Routed ODEC, run route_11](runs/route_11.png)
 
 Three revisions are built: the base (the RTL frozen at commit 6639b7d) and
 the two late changes made on its routed database, ECO 1 (fill priority at
@@ -22,52 +22,56 @@ route_07 at commit a570b94 and passed `signoff run --release`
 that earlier records name is not in the repository, so the release is
 named by its commit.
 
-Release 1.1 recovers power on the footprint of release 1.0 and is not yet
-released. The tree of commit 0f1ed77 was built once, in run route_08
-(runs/route_08.rst): one uninterrupted `make signoff SIGNOFF_ARGS=--record
-NUM_CORES=14 OPENROAD_THREADS=14` in a fresh clone with an empty build
-folder. Every figure in the table below comes from that run, with release
-1.0's base (route_07) beside it. The commits after 0f1ed77 add the
-footprint check, a repair of the post-route stage, records and documents,
-and have not yet run in a full build. The release run (one `make signoff
-SIGNOFF_ARGS=--record` from a clean clone, then `signoff run --release`
-on the three configurations) has not been made.
+Release 1.1 recovers power on the footprint of release 1.0. It is commit 72d85a1, run route_11: the
+three revisions were signed off there and then passed `signoff run
+--release` (SIGNOFF PASS, 31 passed each, the record check 21 of 21;
+runs/route_11.rst, section 6). The commits after 72d85a1 add records and
+documents only. To rebuild it, check out 72d85a1 in a fresh clone with an
+empty build folder and run `make signoff SIGNOFF_ARGS=--record
+NUM_CORES=14 OPENROAD_THREADS=14`, then `signoff run signoff/NAME.toml
+--release` on each configuration.
 
-| Target of 1.1 | Bar | 1.0 base (route_07) | Base (route_08) | ECO 1 (route_08) | ECO 2 (route_08) | State |
+| Target of 1.1 | Bar | 1.0 base (route_07) | Base | ECO 1 | ECO 2 | State |
 |---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS | FAIL, electrical: one load of 309 fF against 300 fF | PASS | PASS | open |
-| Workload power, sign-off's power_mw, typical | at most 32.0 mW (locked goal) | 33.65 mW | 26.39 mW | 26.42 mW | 26.39 mW | met |
-| Idle standard-cell power, own check | at most 13.5% of workload | 14.88% | 13.11% | 13.15% | 13.11% | met |
-| Setup, func, slow, sign-off | at least 0.2 ns | 0.363 ns | 0.493 ns | 0.306 ns | 0.487 ns | met |
-| Hold, every corner, sign-off | at least 20 ps | 33 ps | 35 ps | 37 ps | 39 ps | met |
-| Clock insertion delay, slow, own check | at most 2.6 ns | 2.612 ns | 2.593 ns | 2.607 ns | 2.585 ns | open (ECO 1) |
-| Clock skew, slow, own check | at most 0.5 ns | 0.430 ns | 0.496 ns | 0.510 ns | 0.487 ns | open (ECO 1) |
-| Footprint, own check (run after the make) | outline, pins and macros of 1.0 | | 199 pins, 9 macros equal | equal | equal | met |
-| Late-change bounds, sign-off's count | at most 150 added, 300 moved | | | 84 added, 1 moved | 28 added, 0 moved | met |
-| Flow slack against sign-off | within 25 ps per mode and corner | 85 ps at slow | 0 ps (run after the make) | 0 ps | 0 ps | met |
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | met |
+| Workload power, sign-off's power_mw, typical | at most 32.0 mW (locked goal) | 33.65 mW | 25.80 mW | 25.83 mW | 25.81 mW | met |
+| Idle standard-cell power, own check | at most 13.5% of workload | 14.88% | 13.24% | 13.29% | 13.27% | met |
+| Setup, func, slow, sign-off | at least 0.2 ns | 0.363 ns | 0.483 ns | 0.453 ns | 0.339 ns | met |
+| Hold, every corner, sign-off | at least 20 ps | 33 ps | 50 ps | 50 ps | 50 ps | met |
+| Clock insertion delay, slow, own check | at most 2.6 ns | 2.612 ns | 2.400 ns | 2.400 ns | 2.408 ns | met |
+| Clock skew, slow, own check | at most 0.5 ns | 0.430 ns | 0.428 ns | 0.427 ns | 0.436 ns | met |
+| Footprint, own check | outline, pins and macros of 1.0 | | equal | equal | equal | met |
+| Late-change bounds, sign-off's count | at most 150 added, 300 moved | | | 83 added, 1 moved | 27 added, 0 moved | met |
+| Flow slack against sign-off | within 25 ps per mode and corner | 85 ps at slow | 0 ps | 0 ps | 0 ps | met |
 
-The clock network's workload power fell from 18.41 to 11.33 mW on the own
-power split (runs/power_split_route_07.txt and power_split_route_08.txt),
-because a clock gate now feeds up to eight leaves through one drive buffer
-and each branch's H-tree spans only its own gates (runs/power_01.rst). The
-specification's own limits (insertion 2.7 ns, skew 0.6 ns, idle 15%) hold
-on all three revisions.
+Every figure in the three right-hand columns comes from run route_11
+(runs/route_11.rst) at commit 72d85a1: one uninterrupted `make signoff
+SIGNOFF_ARGS=--record NUM_CORES=14 OPENROAD_THREADS=14` in a fresh clone
+with an empty build folder. Release 1.0's figures come from route_07.
+The footprint check compares the die outline, the 199 pins (name, layer
+and rectangle) of the built LEF abstract, and the nine macros' positions
+and orientations in the routed DEF with release 1.0's LEF abstract and
+macro list in tests/cases/. Utilization stays within the floorplan
+check's 46% plus or minus 2 points (46.82% as placed).
 
-Open:
+The clock network's workload power fell from 18.41 mW in release 1.0 to
+10.42 mW (sign-off's clock_power_mw of the base), because a clock gate
+feeds up to eight leaves through one drive buffer, each branch's H-tree
+spans only its own gates (runs/power_01.rst), and a tap whose gates would
+need more than eight cluster buffers is halved again instead of getting a
+fanout split (runs/clock_02.rst). The own power split of the base is in
+runs/power_split_route_11.txt. The specification's own limits (insertion
+2.7 ns, skew 0.6 ns, idle 15%) hold on all three revisions.
 
-* The base failed sign-off's electrical check on one net: a buffer of the
-  `scan_en` tree loads 309 fF against 300 fF at slow in mode shift. The
-  post-route stage never counted slew, load or fanout misses, and stopped
-  once slack was met. It now counts them on each round's extraction and
-  repairs while any remain. On a copy of route_08's routed database it
-  left none after a third round, with setup and hold unchanged, and
-  sign-off's timing group (electrical, slack, clocks, constraints) passed
-  on it (runs/route_08.rst, section 6). The change has not run in a full
-  build.
-* ECO 1 ends 7 ps over the insertion target and 10 ps over the skew target,
-  at the TMCC capture registers on the free clk branch, which are the
-  latest sinks of all three revisions.
-* Release 1.1 itself: the release run has not been made.
+Closed in 1.1, with the run that showed it: the floorplan check of the
+placed database runs in `make signoff` (route_08); the post-route and ECO
+stages judge slack one mode and corner a session, and agree with sign-off
+to the ps (route_08 onwards); the post-route stage repairs slew, load and
+fanout misses and hold under 20 ps (route_09); the ECO stage repairs setup
+under 0.2 ns, which brought ECO 1 from 0.092 to 0.453 ns (route_10); two
+report sessions no longer share one SPEF file (route_10, section 3).
+
+Open: nothing of release 1.1's targets.
 
 The bench is locked in this release, and its known weaknesses stand: the
 base's bench leaves mutants 4, 14 and 19 (a lost reset of
@@ -79,12 +83,12 @@ undetected. ECO 1's bench also leaves mutant 13 (the write strobe of
 it exactly at the bar of 26 of 30; its new rate-7/8 run checks fill counts,
 not data, and does not catch it.
 
-Release 1.0's figures for every target of the requirements, with the run
-that made each, are in runs/route_07.rst and doc/integration.rst, section
-11. On route_08 the base's other sign-off groups pass as in 1.0: decoded
-throughput 60.95 Mbit/s, 29,926 cells after synthesis, equivalence, gate
-simulation, coverage 99.8% of lines and 99.5% of branches, mutants 27 of
-30 and 19 of 20 in control, DRC 0, LVS clean, static drop 0.12% on VDD.
+Release 1.1's figures for every target of the requirements, by mode and
+corner, are in runs/route_11.rst and doc/integration.rst, section 11;
+release 1.0's are in runs/route_07.rst. On route_11 the base's other
+sign-off groups pass as in 1.0: decoded throughput 60.95 Mbit/s, 29,926
+cells after synthesis, equivalence, gate simulation, coverage 99.8% of lines and 99.5% of branches,
+mutants 27 of 30 and 19 of 20 in control, DRC 0, LVS clean, static drop 0.13% on VDD.
 
 ## Layout of the repository
 
@@ -120,8 +124,8 @@ build/eco2/views), `make checks` (the project's own checks on the base,
 `make checks-eco1` and `checks-eco2` on the revisions) and `make signoff`,
 which rebuilds the base and both revisions to GDS, writes their views, runs
 `signoff` and the own checks on all three, and compares each revision's
-flow slack with its sign-off (2 h 36 min from an empty build folder
-with NUM_CORES=14 OPENROAD_THREADS=14 on 15 cores, run route_08). Each
+flow slack with its sign-off (2 h 47 min from an empty build folder
+with NUM_CORES=14 OPENROAD_THREADS=14 on 15 cores, run route_11). Each
 OpenROAD stage reruns only when the content of its inputs changes.
 
 The project's own checks, each of which first shows that it fails on a bad
