@@ -61,7 +61,8 @@ if {$sdc_mode eq "func"} {
 }
 
 if {$sdc_mode eq "shift"} {
-  # Test mode opens every clock gate and bypasses the reset synchronizers
+  # Test mode opens the root clock gates and bypasses the reset
+  # synchronizers; the leaf gates follow scan_en, left free here
   set_case_analysis 1 [get_ports test_mode]
 }
 

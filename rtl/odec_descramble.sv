@@ -40,7 +40,9 @@ module odec_descramble
   logic        packet_end;
   logic        pass;
 
-  assign position_now = leave_frame ? 8'd0 : position[leave_layer];
+  // The byte that leaves in a frame-first slot follows a sync byte: it is
+  // position 1 and takes the first sequence byte.
+  assign position_now = leave_frame ? 8'd1 : position[leave_layer];
   assign prbs_now     = leave_frame ? PRBS_INIT : prbs[leave_layer];
 
   // Eight generator steps at once, the first bit for the MSB
@@ -52,6 +54,7 @@ module odec_descramble
   assign prbs_next     = {prbs_now[6:0], sequence_byte};
   assign packet_end    = (position_now == 8'(CW_BYTES - 1));
   assign position_next = packet_end ? 8'd0 : position_now + 8'd1;
+  // The sync byte (position 0) only clocks the generator
   assign clear_byte    = (position_now == 8'd0) ? leave_data : leave_data ^ sequence_byte;
   assign pass          = (dropped[leave_layer] == 4'(DROP_PACKETS));
 

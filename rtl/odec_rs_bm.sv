@@ -112,8 +112,18 @@ module odec_rs_bm
   // ==========================================================================
 
   logic lengthen;
+  logic locator_short;
 
   assign lengthen = (delta != 8'd0) && ({length, 1'b0} <= {2'b00, iteration});
+
+  // A locator whose coefficient at the register length is zero has a degree
+  // below that length: no codeword lies within 8 of such a word.
+  always_comb begin
+    locator_short = 1'b0;
+    for (int index = 0; index < 9; index++)
+      if (length == 5'(index) && locator[index] == 8'h00)
+        locator_short = 1'b1;
+  end
 
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,7 +197,7 @@ module odec_rs_bm
 
         // Omega(i) = sum of lambda(j) S(i - j), one coefficient a cycle
         EVALUATOR: begin
-          if (length > 5'd8) begin
+          if (length > 5'd8 || locator_short) begin
             locator_skip  <= 1'b1;
             locator_error <= 1'b1;
             state         <= DONE;
