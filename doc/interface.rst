@@ -74,7 +74,7 @@ A beat is taken in a ``clk`` cycle in which ``sb_valid`` and ``sb_ready`` are
 high. ``sb_ready`` is a register shared by the three layers, and a full buffer
 of one layer stops the beats of every layer. It may fall at any time and never
 depends on the current beat's layer. The source may raise ``sb_valid`` before
-``sb_ready``. Beats of the three layers may come in any order. Each layer's
+``sb_ready``. A beat that has not been taken may be withdrawn or changed. Beats of the three layers may come in any order. Each layer's
 beats between two ``sb_frame`` beats form that layer's frame, which must hold
 at least 512 trellis steps. Transmitters that follow ARIB STD-B31 send whole
 puncture periods in each frame. Values of an incomplete step at the end of a
@@ -138,8 +138,8 @@ their last values after their valid falls.
 Bytes with ``s_axi_wstrb`` low are not written. All writable fields sit in
 byte lane 0, so a write with ``s_axi_wstrb[0]`` low changes nothing and is
 answered ``OKAY``. Addresses are byte addresses with bits 1:0 at 0. A
-misaligned or unmapped address gives ``SLVERR`` (2), reads 0 and writes
-nothing. Other accesses give ``OKAY`` (0). Writes to read-only registers are
+misaligned or unmapped address gives ``SLVERR`` (2) whatever the strobes,
+reads 0 and writes nothing. Other accesses give ``OKAY`` (0). Writes to read-only registers are
 ignored with ``OKAY``.
 
 3 Registers
@@ -149,8 +149,8 @@ ignored with ``OKAY``.
 -------
 
 The registers are listed below. Domain is where the register is held. A core
-register read over AXI gives its value at the ``axi_clk`` edge that takes the
-read address.
+register read over AXI returns the value that the register held before the
+``axi_clk`` edge that takes the read address.
 
 ======  ============  ======  ======  ============  ==================================================
 Offset  Name          Access  Domain  Reset         Description
@@ -257,6 +257,8 @@ Two core events of one kind for one layer                      Each is counted o
                                                                least 188 core cycles apart, frame events far more
 A ``CTRL`` write accepted at the ``clk`` edge that takes an    The frame takes the layer enables from before the write
 ``sb_frame`` beat
+The internal AXI reset asserting at the ``clk`` edge that      The frame takes the layer enables from before the reset.
+takes an ``sb_frame`` beat                                     A beat taken at a later edge takes the defaults
 A TMCC strobe in the same cycle as an ``sb_frame`` beat         The strobed word waits for the next frame
 Codewords of several layers completing together                Delivered in the order in which their last bytes are taken,
                                                                which the round robin sets. The order between layers is
@@ -325,7 +327,9 @@ step takes exactly one beat, so ``FILL`` and ``sb_ready`` follow cycle by cycle
 from the beats taken, the ready rule of *ODEC Specification*, section 2.2,
 and the issue rules. At a punctured rate a step takes one or two soft values
 in the order of the pattern (*ODEC Specification*, section 2.4), and a beat
-leaves the buffer with the step that takes its second value. At rate 7/8 that
+leaves the buffer with the step that takes its second value, or alone, when
+that value is discarded at a frame start (*ODEC Specification*, section 2.4).
+At rate 7/8 that
 is steps 0, 2, 4 and 6 of the pattern, so four beats last seven steps, and
 ``FILL`` follows from the pattern position of each layer as well.
 

@@ -168,7 +168,9 @@ A step is *complete* when all of its transmitted values are present. The
 depuncturer reads the two entries at the head of the buffer, because a step
 can take its second value from the next beat. A punctured code bit is an
 erasure. When a frame-first beat is reached, any values of the old frame that
-do not complete a step are discarded, and the pattern restarts. A single
+do not complete a step are discarded, and the pattern restarts. Such a beat
+leaves the buffer on its own in the first cycle in which the frame-first beat
+is second at the head, and its layer takes no step in that cycle. A single
 leftover value still forms a step when the pattern position needs only one
 value. The first step of a frame carries the frame flag.
 
