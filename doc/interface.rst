@@ -74,11 +74,12 @@ A beat is taken in a ``clk`` cycle in which ``sb_valid`` and ``sb_ready`` are
 high. ``sb_ready`` is a register shared by the three layers, and a full buffer
 of one layer stops the beats of every layer. It may fall at any time and never
 depends on the current beat's layer. The source may raise ``sb_valid`` before
-``sb_ready``. A beat that has not been taken may be withdrawn or changed. Beats of the three layers may come in any order. Each layer's
-beats between two ``sb_frame`` beats form that layer's frame, which must hold
-at least 512 trellis steps. Transmitters that follow ARIB STD-B31 send whole
-puncture periods in each frame. Values of an incomplete step at the end of a
-frame are discarded.
+``sb_ready``. A beat that has not been taken may be withdrawn or changed.
+Beats of the three layers may come in any order. Each layer's beats between
+two ``sb_frame`` beats form that layer's frame, which must hold at least 512
+trellis steps. Transmitters that follow ARIB STD-B31 send whole puncture
+periods in each frame. Values of an incomplete step at the end of a frame are
+discarded.
 
 2.2 TMCC
 --------
