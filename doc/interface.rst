@@ -97,10 +97,12 @@ value. ``ts_valid`` may fall between the bytes of a packet. Every packet has
 188 bytes, and ``ts_start`` marks the first. ``ts_error`` and ``ts_layer`` are
 constant over a packet. Packets of different layers never interleave.
 
-For each layer, the first packet delivered after the layer starts is the
-twelfth packet whose sync byte leaves the deinterleaver after the layer's first
-frame start, because the first eleven come from delay lines that were not yet
-filled. Packets of one layer are delivered in order, and packets are delivered
+For each layer, the first packet delivered after the layer starts is the one
+whose sync byte follows the eleventh packet end, counted from the byte that
+leaves the deinterleaver at the layer's first frame start (*ODEC
+Specification*, section 2.11). In a standard broadcast that sync byte leaves
+2,243 byte slots after the frame start, and the packets before it come from
+delay lines that were not yet filled. Packets of one layer are delivered in order, and packets are delivered
 in the order in which their codewords were completed.
 
 Nothing flushes the decoder. A traceback pass decodes a survivor block only

@@ -348,26 +348,40 @@ frame-first byte are discarded.
 2.11 Descrambler and packet position
 ------------------------------------
 
-Transmitter delay adjustment and byte interleaving together delay each layer
-by exactly one frame, so the packet that restarted the transmitter's
-energy-dispersal sequence leaves the deinterleaver in the slot in which the
-next frame-first byte enters it. The descrambler therefore restarts on the
-byte that leaves in that slot, with no further delay.
+ARIB STD-B31 starts each OFDM frame of a layer one byte after the sync byte
+of a packet. The byte next to the sync byte is the frame-first byte, which
+passes interleaver path 0 without delay, and the energy-dispersal generator
+is loaded at its most significant bit. Transmitter delay adjustment and byte
+interleaving together delay each layer by a whole number of frames, so the
+byte that leaves the deinterleaver in the slot in which a frame-first byte
+enters it is again the byte next to a sync byte. The descrambler restarts on
+that byte, the *restart byte*, with no further delay.
 
-On that byte the packet position *q* becomes 0 and the sequence generator is
-loaded. The generator is a 15-bit register ``r`` (``r[0]`` holds stage 1) with
-the polynomial 1 + x^14 + x^15, loaded with ``100101010000000`` for stages 1
-to 15. Each sequence bit is ``r[13] ^ r[14]``, after which ``r`` shifts up by
-one with the sequence bit entering ``r[0]``. The generator is clocked eight
-times for every byte position, the first bit for the byte's most significant
-bit. Its bits are added to every byte except the sync byte (q = 0), whose bits
-are not applied, so byte 1 of the restart packet takes sequence bits 9 to 16.
-The position counts 0 to 203 and wraps. A layer's frame carries a whole number
-of packets, as every ARIB STD-B31 frame does.
+On the restart byte the packet position *q* becomes 1 and the sequence
+generator is loaded. The generator is a 15-bit register ``r`` (``r[0]`` holds
+stage 1) with the polynomial 1 + x^14 + x^15, loaded with
+``100101010000000`` for stages 1 to 15. Each sequence bit is
+``r[13] ^ r[14]``, after which ``r`` shifts up by one with the sequence bit
+entering ``r[0]``. The generator is clocked eight times for every byte, the
+first bit for the byte's most significant bit, so the restart byte takes
+sequence bits 1 to 8. The position counts up to 203 and wraps to 0, so the
+sync byte (q = 0) ends each 204-byte slot and starts the next packet. The
+sync byte only clocks the generator, and every other byte is added its eight
+sequence bits.
 
-After a layer starts, the first 11 packets (counted as 11 packet ends from the
-first restart byte, 2,244 bytes) come from delay lines that were not yet
-filled, and are discarded here. Every later packet goes to the RS decoder.
+A layer's frame carries a whole number of packets, as every ARIB STD-B31
+frame does, so every restart byte follows a sync byte. A frame that is not a
+whole number of packets is outside the standard. Its frame-first byte still
+takes q = 1 and the first sequence byte, and the packets that it cuts are free
+for verification (section 2.12).
+
+After a layer starts, the packets that passed delay lines not yet filled are
+discarded. They are counted as 11 packet ends (q = 203) from the layer's
+first restart byte, which is 2,243 bytes in a standard broadcast. The first
+packet that goes to the RS decoder is the one whose sync byte follows the
+eleventh packet end. Its sync byte leaves through branch 11 without delay,
+2,243 byte slots after the first frame start, and its other bytes leave once
+every branch has filled. Every later packet goes to the RS decoder.
 
 2.12 RS decoder and codeword buffer
 -----------------------------------
@@ -398,16 +412,24 @@ iteration), then a Chien search from byte 203 down to byte 0 with Forney's
 algorithm at each root, and writes the corrections into the buffer after the
 search, so that the error flag is known at the first byte. A codeword whose
 syndromes are all zero skips the decoder. A codeword is *uncorrectable* when
-the register length of Berlekamp-Massey exceeds 8, or when the locator's
-degree differs from the number of its roots among the 204 positions. Its
-bytes are then delivered as received. A codeword with at least one
+the register length *L* of Berlekamp-Massey exceeds 8, when the locator's
+coefficient of degree *L* is zero, or when the locator's degree differs from
+the number of its roots among the 204 positions. A codeword is therefore
+corrected only when its locator has exactly *L* roots there. A locator whose
+degree is below *L* never belongs to a word within distance 8 of a codeword,
+even when its roots match its degree. The bytes of an uncorrectable codeword
+are delivered as received. A codeword with at least one
 correction counts as *corrected*, even when every correction lies in the
 parity bytes.
 
 Codewords are corrected and delivered in the order in which they were
-completed. A frame-first byte that arrives inside a codeword restarts that
-codeword in the same slot, which happens only when a frame is not a whole
-number of packets.
+completed. In a frame of whole packets the restart byte is byte 1 of the
+codeword that the sync byte before it began. When a frame is not a whole
+number of packets, the restart byte falls inside a codeword and is written as
+its byte 1 in the same slot, and the codeword is completed at its byte 203.
+Such a codeword mixes the bytes of two packets, and its delivered bytes,
+error flag and counts are free for verification. The codewords that follow
+start at the next sync byte as usual.
 
 2.13 Packet output
 ------------------
@@ -544,8 +566,9 @@ Total                                                  249 + 11 *v*, 337 at *v* 
 
 A correction access waits while a codeword byte is written through the same
 buffer port. A codeword with all-zero syndromes takes 4 cycles. An
-uncorrectable codeword takes 37 cycles when the register length exceeds 8, and
-otherwise 249 cycles plus 7 for each root found. A codeword is 204 x 8 = 1,632
+uncorrectable codeword takes 37 cycles when the register length exceeds 8 or
+the locator's coefficient of degree *L* is zero, and otherwise 249 cycles plus
+7 for each root found. A codeword is 204 x 8 = 1,632
 decoded bits, which at the array's 0.5 step a cycle is 3,264 cycles for all
 layers together. The decoder is therefore busy for at most about 10% of the
 time. Two codewords completing together are taken by the decoder and the

@@ -96,8 +96,9 @@ reason = "in test mode the reset inputs bypass the synchronizers and drive the r
 # Faults
 # ============================================================================
 
-# Each puts one failing case of the second plan review back into a copy of
-# the RTL, so that the bench is seen to catch it.
+# Each puts one failing case of the second plan review, or one mended
+# decoder defect, back into a copy of the RTL, so that the bench is seen to
+# catch it.
 
 [[fault]]
 patch = "tests/faults/descramble_restart_late.patch"
@@ -113,4 +114,12 @@ fails = "bench"
 
 [[fault]]
 patch = "tests/faults/pending_set_overwritten.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/descramble_sync_on_frame_slot.patch"
+fails = "bench"
+
+[[fault]]
+patch = "tests/faults/rs_locator_below_length.patch"
 fails = "bench"
