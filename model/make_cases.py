@@ -112,8 +112,20 @@ def noise_problems(case):
     return problems
 
 
+def clean_problems(case):
+    """A layer without noise must reach the RS decoder with no byte errors
+    beyond the injected ones, the first packet's sync byte included."""
+    problems = []
+    for plan in case.plans:
+        counts = case.byte_errors.get(plan.layer, [])
+        if plan.ebn0_db is None and any(counts):
+            problems.append(f"layer {LAYER_NAMES[plan.layer]}: byte errors at the RS input "
+                            f"without noise: {counts}")
+    return problems
+
+
 def case_problems(case):
-    problems = list(case.problems)
+    problems = list(case.problems) + clean_problems(case)
     if any(plan.ebn0_db is not None for plan in case.plans):
         problems += noise_problems(case)
     return problems
@@ -132,7 +144,10 @@ def describe(case):
              f"Made by model/make_cases.py, seed {definition['seed']}. "
              f"{beats} beats, {frames} frame starts, {strobes} TMCC strobes.",
              f"Soft values are floor({SOFT_SCALE:g} x r) saturated to -8..7, where r is +1 for a "
-             f"code bit 0 and -1 for a 1, plus Gaussian noise where stated.", ""]
+             f"code bit 0 and -1 for a 1, plus Gaussian noise where stated.",
+             "Every frame starts at byte 1 of a packet, where energy dispersal restarts. "
+             "The 11 packets ahead of the first frame fill the interleaver as in a continuous "
+             "broadcast, so the first delivered packet needs no correction.", ""]
     for plan in case.plans:
         name = LAYER_NAMES[plan.layer]
         rates = ", ".join(RATE_NAMES[rate] for rate in plan.rates)
@@ -162,7 +177,7 @@ def write_case(case, directory):
     stem = os.path.join(directory, case.name)
     header = [f"{case.name}: made by model/make_cases.py, see {case.name}.txt"]
     write_input(stem + ".in.hex", case.events, header)
-    write_output(stem + ".out.hex", case.layers)
+    write_output(stem + ".out.hex", case.layers, header)
     with open(stem + ".txt", "w") as handle:
         handle.write("\n".join(describe(case)) + "\n")
 

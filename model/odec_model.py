@@ -256,10 +256,13 @@ def prbs_byte(register):
     return mask, register
 
 
-def descramble(stream):
+def descramble(stream, restart_position=1):
     """Descrambled bytes with their packet position and whether they pass to RS.
 
-    The first 11 packet ends after the layer start are dropped.
+    A restart byte follows a sync byte, so it takes position 1 and sequence
+    bits 1 to 8. The sync byte (position 0) only clocks the generator. The
+    first 11 packet ends after the layer start are dropped. A restart_position
+    of 0 gives the DVB-T alignment, with the sync byte on branch 0.
     """
     register = PRBS_INIT
     position = None
@@ -268,7 +271,7 @@ def descramble(stream):
     for value, restart, _ in stream:
         if restart:
             register = PRBS_INIT
-            position = 0
+            position = restart_position
         if position is None:
             out.append((value, None, False))
             continue
@@ -282,17 +285,31 @@ def descramble(stream):
 
 
 def collect_codewords(descrambled):
+    """Buffer contents of every completed codeword, with the bytes that formed
+    its syndromes.
+
+    A slot is taken at a sync byte and completed at position 203. A restart
+    byte inside a codeword (a frame that is not a whole number of packets)
+    is written as byte 1 of the slot being filled, while the syndromes go on
+    over every byte since the sync byte. This follows the RTL, whose packets
+    for such frames are not specified.
+    """
     codewords = []
-    current = []
+    buffer = None
+    taken = []
     for value, position, passed in descrambled:
         if not passed:
             continue
         if position == 0:
-            current = []
-        current.append(value)
-        if position == CW_BYTES - 1 and len(current) == CW_BYTES:
-            codewords.append(current)
-            current = []
+            buffer = [0] * CW_BYTES
+            taken = []
+        if buffer is None:
+            continue
+        buffer[position] = value
+        taken.append(value)
+        if position == CW_BYTES - 1:
+            codewords.append((buffer, taken))
+            buffer = None
     return codewords
 
 # ============================================================================
@@ -368,47 +385,70 @@ def berlekamp_massey(syndrome):
     return locator, length
 
 
-def rs_decode(received):
-    """Corrected codeword and a record of the decoding."""
-    syndrome = syndromes(received)
-    record = {"syndromes": syndrome, "length": 0, "degree": 0, "positions": [],
-              "values": [], "uncorrectable": False}
-    if not any(syndrome):
-        return list(received), record
-
-    locator, length = berlekamp_massey(syndrome)
-    degree = max(i for i, c in enumerate(locator) if c)
-    record["length"] = length
-    record["degree"] = degree
-
-    # Chien search over the 204 transmitted positions
+def chien_positions(locator):
+    """Byte positions whose location is a root of the locator."""
     positions = []
     for q in range(CW_BYTES):
         exponent = CW_BYTES - 1 - q
         if poly_eval(locator, GF_EXP[(255 - exponent) % 255]) == 0:
             positions.append(q)
-    record["positions"] = positions
+    return positions
 
-    # A register length over 8 fails even when the top coefficients are zero.
-    if length > MAX_ERRORS or degree > MAX_ERRORS or degree != len(positions):
-        record["uncorrectable"] = True
-        return list(received), record
 
-    # Forney, first root alpha^0
+def forney(syndrome, locator, degree, positions):
+    """Error value at each position, first root alpha^0."""
     evaluator = [0] * PARITY_BYTES
     for i in range(PARITY_BYTES):
         for j in range(min(i, degree) + 1):
             evaluator[i] ^= gf_mul(syndrome[i - j], locator[j])
     derivative = [locator[i] if i % 2 == 1 else 0 for i in range(1, degree + 1)]
-    corrected = list(received)
+    values = []
     for q in positions:
         exponent = CW_BYTES - 1 - q
         location = GF_EXP[exponent]
         inverse = GF_EXP[(255 - exponent) % 255]
         denominator = poly_eval(derivative, inverse)
-        magnitude = gf_mul(gf_mul(location, poly_eval(evaluator, inverse)), gf_inverse(denominator))
-        record["values"].append(magnitude)
-        corrected[q] ^= magnitude
+        values.append(gf_mul(gf_mul(location, poly_eval(evaluator, inverse)), gf_inverse(denominator)))
+    return values
+
+
+def rs_decode(received, taken=None):
+    """Corrected codeword and a record of the decoding.
+
+    taken holds the bytes that formed the syndromes when they differ from the
+    buffer contents (a codeword cut by a frame start).
+    """
+    syndrome = syndromes(received if taken is None else taken)
+    record = {"syndromes": syndrome, "length": 0, "degree": 0, "locator": [1], "positions": [],
+              "values": [], "uncorrectable": False, "reason": "",
+              "cut": taken is not None and len(taken) != CW_BYTES}
+    if not any(syndrome):
+        return list(received), record
+
+    locator, length = berlekamp_massey(syndrome)
+    degree = max(i for i, c in enumerate(locator) if c)
+    positions = chien_positions(locator)
+    record["length"] = length
+    record["degree"] = degree
+    record["locator"] = locator[:degree + 1]
+    record["positions"] = positions
+
+    # A word whose locator has fewer than L roots is beyond distance 8 of
+    # every codeword, even when the roots match a degree below L.
+    if length > MAX_ERRORS:
+        record["reason"] = "L > 8"
+    elif degree < length:
+        record["reason"] = "degree < L"
+    elif degree != len(positions):
+        record["reason"] = "roots != degree"
+    if record["reason"]:
+        record["uncorrectable"] = True
+        return list(received), record
+
+    corrected = list(received)
+    record["values"] = forney(syndrome, locator, degree, positions)
+    for q, value in zip(positions, record["values"]):
+        corrected[q] ^= value
     return corrected, record
 
 # ============================================================================
@@ -465,9 +505,10 @@ def decode_layer(layer, frames, memory, table=PUNCTURE):
     result.packed = pack_bytes(result.bits, result.first[:len(result.bits)])
     result.deinterleaved = deinterleave(result.packed, layer, memory)
     result.descrambled = descramble(result.deinterleaved)
-    result.codewords = collect_codewords(result.descrambled)
-    for received in result.codewords:
-        corrected, record = rs_decode(received)
+    collected = collect_codewords(result.descrambled)
+    result.codewords = [received for received, _ in collected]
+    for received, taken in collected:
+        corrected, record = rs_decode(received, taken)
         result.records.append(record)
         result.packets.append({"layer": layer, "data": corrected[:TS_BYTES],
                                "error": record["uncorrectable"],
@@ -635,8 +676,10 @@ def write_input(path, events, comments=()):
         handle.write(f"{KIND_END << 60:016X}\n")
 
 
-def write_output(path, layers):
+def write_output(path, layers, comments=()):
     with open(path, "w") as handle:
+        for comment in comments:
+            handle.write(f"// {comment}\n")
         for layer in range(3):
             for packet in layers[layer]:
                 for index, byte in enumerate(packet["data"]):
@@ -721,9 +764,13 @@ def print_traces(results, kinds, layers, out=sys.stdout):
         if "rs" in kinds:
             for index, record in enumerate(result.records):
                 syndrome = " ".join(f"{s:02x}" for s in record["syndromes"])
-                state = "uncorrectable" if record["uncorrectable"] else f"corrected {len(record['positions'])}"
+                if record["uncorrectable"]:
+                    state = f"uncorrectable ({record['reason']})"
+                else:
+                    state = f"corrected {len(record['positions'])}"
+                cut = " cut by a frame start" if record["cut"] else ""
                 print(f"{name} codeword {index:4d} syndromes {syndrome} L {record['length']} "
-                      f"degree {record['degree']} positions {record['positions']} {state}", file=out)
+                      f"degree {record['degree']} positions {record['positions']} {state}{cut}", file=out)
 
         if "packets" in kinds:
             for index, packet in enumerate(result.packets):

@@ -68,34 +68,41 @@ def prbs_masks(byte_count):
 
 
 def delay_adjustment(packets_per_frame):
-    """Packets of delay ahead of the interleaver, so that the transmitter and
-    receiver together delay a layer by a whole number of frames."""
+    """Packets of delay ahead of the interleaver, k N - 11 for the smallest k,
+    so that the transmitter and receiver together delay a layer by k frames."""
     return (-DROP_PACKETS) % packets_per_frame
 
 
 def frame_position(packet, packets_per_frame):
     """Packet p at the interleaver input left the dispersal restart
-    (p + 11) mod N packets earlier, since the TS stream is taken to start
-    delay_adjustment(N) packets ahead of the interleaver."""
+    (p + 11) mod N packets earlier. Packet 0 holds the first frame's
+    frame-first byte (its byte 1), and the delay adjustment is a whole
+    number of packets, so every frame starts at byte 1 of a packet."""
     return (packet + DROP_PACKETS) % packets_per_frame
 
 
 def scramble(codeword, position, masks):
-    base = position * CW_BYTES
+    """Byte q >= 1 takes sequence byte q - 1 of its packet's frame position.
+    The sync byte is the last byte of the previous packet's sequence slot and
+    stays as it is."""
+    base = position * CW_BYTES - 1
     return [codeword[0]] + [byte ^ masks[base + q] for q, byte in enumerate(codeword) if q > 0]
 
 
+INTERLEAVER_LEAD = BRANCH_UNIT * (BRANCHES - 1) * BRANCHES
+
+
 def interleave(stream):
-    """Branch j delays by 17 x j of its own bytes, delay lines start at 0."""
+    """Path j delays by 17 x j of its own bytes.
+
+    The stream starts 2,244 bytes (the longest path) ahead of the first
+    frame-first byte, and the output starts at that byte on path 0, so every
+    path holds real bytes as in a continuous broadcast.
+    """
     stream = np.asarray(stream, dtype=np.uint8)
-    out = np.zeros_like(stream)
-    for branch in range(BRANCHES):
-        delay = BRANCH_UNIT * branch * BRANCHES
-        slots = np.arange(branch, len(stream), BRANCHES)
-        source = slots - delay
-        valid = source >= 0
-        out[slots[valid]] = stream[source[valid]]
-    return out
+    slots = np.arange(INTERLEAVER_LEAD, len(stream))
+    path = (slots - INTERLEAVER_LEAD) % BRANCHES
+    return stream[slots - BRANCH_UNIT * BRANCHES * path]
 
 # ============================================================================
 # Inner code, puncturing, soft mapping
@@ -212,8 +219,15 @@ def build_layer(plan, rng, table=PUNCTURE):
                           "error": error, "codeword": codeword, "injected": count})
         stream.extend(scramble(codeword, frame_position(packet, plan.packets_per_frame), masks))
 
-    # interleave
-    interleaved = interleave(stream)
+    # packets ahead of the first frame
+    history = []
+    for packet in range(-DROP_PACKETS, 0):
+        codeword = rs_encode(ts_packet(plan.layer, packet, rng))
+        history.extend(scramble(codeword, frame_position(packet, plan.packets_per_frame), masks))
+
+    # interleave from byte 1 of packet -11, so that packet 0's sync byte
+    # leaves path 11 just ahead of the first frame
+    interleaved = interleave((history + stream)[1:])
     data_bits = np.unpackbits(interleaved)
 
     # frame lengths: whole packets plus junk steps, then a tail for the traceback

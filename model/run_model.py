@@ -13,11 +13,14 @@ import time
 
 import numpy as np
 
-from odec_model import (CODE0, CODE1, NUM_STATES, PRED0, PRED1, PUNCTURE, RATE_FRACTIONS,
-                        STATES, best_state, branch_bits, branch_metrics, compare_layers, frame_layout,
-                        packets_by_layer, read_input, read_output, run_acs, run_events,
-                        soft_distances, traceback)
-from odec_transmit import SOFT_SCALE, convolutional_encode, noise_sigma, puncture, soft_map
+from odec_model import (CODE0, CODE1, CW_BYTES, GF_EXP, MAX_ERRORS, NUM_STATES, PARITY_BYTES,
+                        PRED0, PRED1, PUNCTURE, RATE_FRACTIONS, STATES, TS_BYTES, best_state,
+                        branch_bits, branch_metrics, collect_codewords, compare_layers, descramble,
+                        forney, frame_layout, gf_inverse, gf_mul, packets_by_layer, read_input,
+                        read_output, rs_decode, run_acs, run_events, soft_distances, syndromes,
+                        traceback)
+from odec_transmit import (SOFT_SCALE, convolutional_encode, noise_sigma, puncture, rs_encode,
+                           soft_map, ts_packet)
 import make_cases
 
 LIMIT = 127
@@ -272,12 +275,98 @@ def check_end_to_end(tally, rng):
                     f"{packets} packets, {discarded} values of incomplete steps discarded"
                     + ("; " + "; ".join(problems[:3]) if problems else ""))
 
+    # the same comparison must reject the DVB-T alignment, sync byte on branch 0
+    case = make_cases.build_case("rate12")
+    result = case.results[0]
+    packets = []
+    for received, taken in collect_codewords(descramble(result.deinterleaved, restart_position=0)):
+        corrected, record = rs_decode(received, taken)
+        packets.append({"data": corrected[:TS_BYTES], "error": record["uncorrectable"]})
+    layers = {0: [], 1: [], 2: []}
+    layers[result.layer] = packets
+    problems = compare_layers(case.truth, layers)
+    flagged = sum(p["error"] for p in packets)
+    tally.check("self-check rejects the DVB-T alignment", bool(problems),
+                f"{flagged} of {len(packets)} packets uncorrectable; "
+                + (problems[0] if problems else "wrong alignment went unnoticed"))
+
     # the same comparison must reject a receiver with a wrong 7/8 pattern
     case = make_cases.build_case("rate78")
     broken = packets_by_layer(run_events(case.events, table=BROKEN_PUNCTURE))
     problems = compare_layers(case.truth, broken)
     tally.check("self-check rejects a corrupted 7/8 puncture table", bool(problems),
                 problems[0] if problems else "corrupted table went unnoticed")
+
+
+# ============================================================================
+# RS rule for a locator of degree below L
+# ============================================================================
+
+# Syndromes S0 to S15, with the register length and degree that
+# Berlekamp-Massey must reach on each
+SHORT_LOCATORS = (
+    ("S1 = 16", [0x00, 0x16] + [0x00] * 14, 2, 0),
+    ("L 8, degree 5", list(bytes.fromhex("00 E1 00 00 02 00 56 00 00 00 00 6B 00 00 58 00")), 8, 5),
+)
+
+
+def gf_solve(matrix, right):
+    """Solution of a square system over GF(2^8) by Gauss-Jordan elimination."""
+    size = len(right)
+    rows = [list(row) + [value] for row, value in zip(matrix, right)]
+    for column in range(size):
+        pivot = next(r for r in range(column, size) if rows[r][column])
+        rows[column], rows[pivot] = rows[pivot], rows[column]
+        scale = gf_inverse(rows[column][column])
+        rows[column] = [gf_mul(scale, value) for value in rows[column]]
+        for r in range(size):
+            factor = rows[r][column]
+            if r != column and factor:
+                rows[r] = [a ^ gf_mul(factor, b) for a, b in zip(rows[r], rows[column])]
+    return [row[size] for row in rows]
+
+
+def word_with_syndromes(target, rng):
+    """A codeword with 16 payload bytes changed so that its syndromes are target."""
+    codeword = rs_encode(ts_packet(0, 0, rng))
+    while True:
+        positions = sorted(rng.choice(np.arange(4, TS_BYTES), PARITY_BYTES, replace=False).tolist())
+        logs = [CW_BYTES - 1 - q for q in positions]
+        matrix = [[GF_EXP[(log * i) % 255] for log in logs] for i in range(PARITY_BYTES)]
+        values = gf_solve(matrix, target)
+        if all(values):
+            break
+    received = list(codeword)
+    for q, value in zip(positions, values):
+        received[q] ^= value
+    return received, positions
+
+
+def check_rs_rule(tally, rng):
+    print("\n==== RS rule: locator degree below L ====")
+    for name, target, length, degree in SHORT_LOCATORS:
+        received, positions = word_with_syndromes(target, rng)
+        corrected, record = rs_decode(received)
+        roots = len(record["positions"])
+        print(f"{name}: bytes {' '.join(map(str, positions))} changed, L {record['length']}, "
+              f"degree {record['degree']}, {roots} roots, "
+              + (f"uncorrectable ({record['reason']})" if record["uncorrectable"] else "corrected"))
+
+        # without the degree test (L > 8 or roots != degree) the word passes as correctable
+        loose_flag = record["length"] > MAX_ERRORS or record["degree"] != roots
+        loose_output = list(received)
+        if not loose_flag:
+            values = forney(record["syndromes"], record["locator"], record["degree"], record["positions"])
+            for q, value in zip(record["positions"], values):
+                loose_output[q] ^= value
+        left = sum(1 for value in syndromes(loose_output) if value)
+        built = (record["syndromes"] == target and record["length"] == length
+                 and record["degree"] == degree and roots == degree)
+        tally.check(f"RS word {name} passes without the degree test", built and not loose_flag and left > 0,
+                    f"that rule changes {0 if loose_flag else roots} bytes and leaves {left} syndromes nonzero")
+        tally.check(f"RS word {name} uncorrectable", record["uncorrectable"] and corrected == received,
+                    f"flag {int(record['uncorrectable'])}, "
+                    f"{sum(a != b for a, b in zip(corrected, received))} bytes changed")
 
 
 def check_case_files(tally):
@@ -319,6 +408,7 @@ def main():
     check_bound(tally, rng, arguments.quick)
     check_ber(tally, arguments.quick)
     check_end_to_end(tally, rng)
+    check_rs_rule(tally, rng)
     check_case_files(tally)
     print(f"\nmodel checks: {tally.passed} passed, {tally.failed} failed "
           f"({time.time() - start:.0f} s)")
