@@ -79,7 +79,7 @@
       "+test=events +seed=3",
       "+test=resets +seed=4",
       "+test=tmcc +seed=5",
-      "+test=slow_ts +seed=6",
+      "+test=slow_ts +seed=6 +then=alignment",
       "+test=rs +seed=7",
       "+test=axi",
       "+test=mixed"

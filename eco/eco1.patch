@@ -11,7 +11,7 @@
        "+test=events +seed=3",
 @@ -81,7 +81,7 @@
        "+test=tmcc +seed=5",
-       "+test=slow_ts +seed=6",
+       "+test=slow_ts +seed=6 +then=alignment",
        "+test=rs +seed=7",
 -      "+test=axi",
 +      "+test=axi +then=priority",
@@ -208,7 +208,7 @@
    // ==========================================================================
 --- a/tb/odec_tb.sv
 +++ b/tb/odec_tb.sv
-@@ -1967,6 +1967,289 @@
+@@ -2073,6 +2073,289 @@
    endtask
  
    // ==========================================================================
@@ -498,7 +498,7 @@
    // Main
    // ==========================================================================
  
-@@ -1985,6 +2268,8 @@
+@@ -2092,6 +2375,8 @@
        "slow_ts":   test_slow_ts();
        "rs":        test_rs();
        "axi":       test_axi();

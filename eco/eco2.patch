@@ -10,7 +10,7 @@ diff -ruN a/design.json b/design.json
 +      "+test=events +seed=3 +then=tei",
 +      "+test=resets +seed=4 +then=tei_resets",
        "+test=tmcc +seed=5",
-       "+test=slow_ts +seed=6",
+       "+test=slow_ts +seed=6 +then=alignment",
        "+test=rs +seed=7",
 diff -ruN a/flow/config.mk b/flow/config.mk
 --- a/flow/config.mk	2026-12-21 04:11:29.000000000 +0000
@@ -293,7 +293,7 @@ diff -ruN a/tb/odec_tb.sv b/tb/odec_tb.sv
    endtask
  
    // Every packet that the decoder must have finished was delivered
-@@ -1750,14 +1775,16 @@
+@@ -1856,14 +1881,16 @@
        reg_expect(readable[i], defaults[i], "reset value");
  
      // Read-write registers, reserved bits and byte strobes
@@ -314,7 +314,7 @@ diff -ruN a/tb/odec_tb.sv b/tb/odec_tb.sv
      reg_write(REG_CTRL, 32'h0000_0002, 4'h1);
      reg_expect(REG_CTRL, 32'h2, "CTRL byte 0");
      reg_write(REG_IRQ_ENABLE, 32'hffff_ffff);
-@@ -1967,6 +1994,297 @@
+@@ -2073,6 +2100,297 @@
    endtask
  
    // ==========================================================================
@@ -612,7 +612,7 @@ diff -ruN a/tb/odec_tb.sv b/tb/odec_tb.sv
    // Main
    // ==========================================================================
  
-@@ -1985,6 +2303,8 @@
+@@ -2092,6 +2410,8 @@
        "slow_ts":   test_slow_ts();
        "rs":        test_rs();
        "axi":       test_axi();
@@ -624,7 +624,7 @@ diff -ruN a/tb/odec_tb.sv b/tb/odec_tb.sv
 diff -ruN a/tb/odec_tx_pkg.sv b/tb/odec_tx_pkg.sv
 --- a/tb/odec_tx_pkg.sv	2026-12-21 04:11:29.000000000 +0000
 +++ b/tb/odec_tx_pkg.sv	2026-12-21 04:59:07.644465838 +0000
-@@ -418,6 +418,9 @@
+@@ -646,6 +646,9 @@
      longint             steps;
      logic [5:0]         encoder_state;
  
@@ -634,7 +634,7 @@ diff -ruN a/tb/odec_tx_pkg.sv b/tb/odec_tx_pkg.sv
      // Byte errors by packet index, for every epoch
      int                 error_count[int];
      bit                 error_parity_only[int];
-@@ -494,6 +497,8 @@
+@@ -825,6 +828,8 @@
        codeword[0] = 8'h47;
        for (int q = 1; q < DATA_BYTES; q++)
          codeword[q] = 8'(random.next());
