@@ -97,6 +97,75 @@ proc electrical_misses {} {
   return $misses
 }
 
+# Antenna diodes count as loads in the fanout limit, but the resizer's
+# fanout repair leaves them out and only puts a new buffer in front of all
+# the loads, diodes included, which grows a chain of weak buffers round by
+# round. Such a net hands the farther half of its real loads to a buffer of
+# its own instead.
+proc split_diode_fanout {} {
+  global reports_dir diode_cell split_count
+  set block   [ord::get_db_block]
+  set section ""
+  set stream  [open $reports_dir/fix_electrical.rpt]
+  set lines   [split [read $stream] "\n"]
+  close $stream
+  set split 0
+  foreach line $lines {
+    if {[regexp {^max (\S+)} $line -> kind]} {
+      set section $kind
+      continue
+    }
+    if {$section ne "fanout" || ![regexp {^(\S+)/(\S+)\s+\d+\s+\d+\s+-\d+\s+\(VIOLATED\)} $line -> name pin]} {
+      continue
+    }
+    set name [string map {\\ ""} $name]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 96 "fanout miss on $name/$pin, which is not in the block"
+    }
+    set driver [$inst findITerm $pin]
+    set net    [$driver getNet]
+    set diodes 0
+    set loads  {}
+    lassign [$inst getLocation] driver_x driver_y
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[[[$iterm getInst] getMaster] getName] eq $diode_cell} {
+        incr diodes
+        continue
+      }
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
+    }
+    if {!$diodes || [llength $loads] < 2} {
+      continue
+    }
+    set loads  [lsort -real -decreasing -index 1 $loads]
+    set moved  [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
+    set name   fanout_split_[incr split_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    set output [odb::dbNet_create $block ${name}_net]
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach entry $moved {
+      lassign $entry iterm distance x y
+      $iterm disconnect
+      $iterm connect $output
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation [expr {round($sum_x / [llength $moved])}] [expr {round($sum_y / [llength $moved])}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 95 "[$net getName]: [llength $moved] of [llength $loads] loads to $name, $diodes diodes stay"
+    incr split
+  }
+  return $split
+}
+
 proc antenna_nets {report} {
   set names {}
   set stream [open $report]
@@ -504,13 +573,16 @@ set clock_edits [expr {$removed_count + [dict size $clock_pads]}]
 # sign-off's to the ps.
 #
 # Hold is repaired while any corner is under 0.02 ns, not only below
-# zero, to leave room for the late changes' new sinks. The first build of
+# zero, to leave room for the late changes' new sinks. Setup is repaired
+# while it is under 0.2 ns for the same reason. The first build of
 # release 1.1's tree came out of routing at 0.006 ns, which the repair
 # then left alone, and ended at 0.018 ns.
 set hold_margin    0.03
 set hold_floor     0.02
 set setup_margin   0.02
+set setup_floor    0.2
 set repair_rounds  3
+set split_count    0
 set antenna_margin 10
 set antenna_rounds 3
 set drc_report     $reports_dir/fix_drc.rpt
@@ -531,7 +603,7 @@ set history  {}
 set clock_history {}
 lappend history [list 0 [worst_of $before setup] [worst_of $before hold]]
 
-if {[worst_of $before setup] < 0 || [worst_of $before hold] < $hold_floor || [llength $outputs]
+if {[worst_of $before setup] < $setup_floor || [worst_of $before hold] < $hold_floor || [llength $outputs]
     || [llength $antenna_nets_left] || $clock_edits || $electrical} {
   remove_fillers
   set origin [cell_locations]
@@ -540,7 +612,7 @@ if {[worst_of $before setup] < 0 || [worst_of $before hold] < $hold_floor || [ll
 while {$repairs < $repair_rounds} {
   set setup_worst [worst_of $record setup]
   set hold_worst  [worst_of $record hold]
-  if {$setup_worst >= 0 && $hold_worst >= $hold_floor && ![llength $outputs]
+  if {$setup_worst >= $setup_floor && $hold_worst >= $hold_floor && ![llength $outputs]
       && ![llength $antenna_nets_left] && !$clock_edits && !$electrical} {
     break
   }
@@ -555,13 +627,16 @@ while {$repairs < $repair_rounds} {
 
   # Outputs that switch get a buffer at the pin, and slew and load limits
   # are repaired on the extracted nets
+  if {$electrical} {
+    split_diode_fanout
+  }
   if {[llength $outputs]} {
     buffer_ports -outputs -buffer_cell sg13g2_buf_2
     set outputs {}
   }
   repair_design -slew_margin 5 -cap_margin 5
-  if {$setup_worst < 0} {
-    repair_setup -setup_margin $setup_margin -max_utilization 65
+  if {$setup_worst < $setup_floor} {
+    repair_setup -setup_margin [expr {$setup_floor + $setup_margin}] -max_utilization 65
   }
   # Tap buffers given back sg13g2_buf_8 clock their leaves earlier, which
   # the round's record cannot show, so hold is repaired on their wires as
