@@ -100,8 +100,9 @@ proc electrical_misses {} {
 # Antenna diodes count as loads in the fanout limit, but the resizer's
 # fanout repair leaves them out and only puts a new buffer in front of all
 # the loads, diodes included, which grows a chain of weak buffers round by
-# round. Such a net hands the farther half of its real loads to a buffer of
-# its own instead.
+# round. Such a net keeps its diodes and its nearest real loads up to the
+# limit, and hands the others to buffers of their own, at most a limit of
+# loads each.
 proc split_diode_fanout {} {
   global reports_dir diode_cell split_count
   set block   [ord::get_db_block]
@@ -115,7 +116,8 @@ proc split_diode_fanout {} {
       set section $kind
       continue
     }
-    if {$section ne "fanout" || ![regexp {^(\S+)/(\S+)\s+\d+\s+\d+\s+-\d+\s+\(VIOLATED\)} $line -> name pin]} {
+    if {$section ne "fanout"
+        || ![regexp {^(\S+)/(\S+)\s+(\d+)\s+\d+\s.*\(VIOLATED\)} $line -> name pin limit]} {
       continue
     }
     set name [string map {\\ ""} $name]
@@ -123,8 +125,7 @@ proc split_diode_fanout {} {
     if {$inst eq "NULL"} {
       utl::error FLW 96 "fanout miss on $name/$pin, which is not in the block"
     }
-    set driver [$inst findITerm $pin]
-    set net    [$driver getNet]
+    set net    [[$inst findITerm $pin] getNet]
     set diodes 0
     set loads  {}
     lassign [$inst getLocation] driver_x driver_y
@@ -139,29 +140,40 @@ proc split_diode_fanout {} {
       lassign [[$iterm getInst] getLocation] x y
       lappend loads [list $iterm [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y]
     }
-    if {!$diodes || [llength $loads] < 2} {
+    if {!$diodes} {
       continue
     }
-    set loads  [lsort -real -decreasing -index 1 $loads]
-    set moved  [lrange $loads 0 [expr {([llength $loads] + 1) / 2 - 1}]]
-    set name   fanout_split_[incr split_count]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
-    set output [odb::dbNet_create $block ${name}_net]
-    set sum_x 0.0
-    set sum_y 0.0
-    foreach entry $moved {
-      lassign $entry iterm distance x y
-      $iterm disconnect
-      $iterm connect $output
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+
+    # Room left for real loads next to the diodes and one buffer a group
+    set loads  [lsort -real -index 1 $loads]
+    set groups [expr {([llength $loads] + $limit - 1) / $limit}]
+    set keep   [expr {$limit - $diodes - $groups}]
+    if {$keep < 0 || [llength $loads] <= $keep} {
+      utl::warn FLW 97 "[$net getName]: $diodes diodes and [llength $loads] loads leave no room to split"
+      continue
     }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation [expr {round($sum_x / [llength $moved])}] [expr {round($sum_y / [llength $moved])}]
-    $buffer setPlacementStatus PLACED
-    utl::info FLW 95 "[$net getName]: [llength $moved] of [llength $loads] loads to $name, $diodes diodes stay"
-    incr split
+    set moved [lrange $loads $keep end]
+    for {set first 0} {$first < [llength $moved]} {incr first $limit} {
+      set group  [lrange $moved $first [expr {$first + $limit - 1}]]
+      set name   fanout_split_[incr split_count]
+      set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+      set output [odb::dbNet_create $block ${name}_net]
+      set sum_x  0.0
+      set sum_y  0.0
+      foreach entry $group {
+        lassign $entry iterm distance x y
+        $iterm disconnect
+        $iterm connect $output
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm X] connect $output
+      $buffer setLocation [expr {round($sum_x / [llength $group])}] [expr {round($sum_y / [llength $group])}]
+      $buffer setPlacementStatus PLACED
+      incr split
+    }
+    utl::info FLW 95 "[$net getName]: [llength $moved] of [llength $loads] loads to new buffers, $keep and $diodes diodes stay"
   }
   return $split
 }
