@@ -812,10 +812,15 @@ and the issue logic answers with a one-hot ``issue[2:0]`` in the same cycle.
 7.1 Core
 --------
 
-The floorplan stage derives the core from the netlist. It adds the exact area
-growth of replacing every flop by its scan twin and 5% for placement repair,
-and sizes the core so that those cells and the macros fill 46% of it at 1.5:1,
-width to height. The first placement (run place_01) gave the figures below.
+The core was sized from the netlist at the RTL freeze. The exact area growth
+of replacing every flop by its scan twin and 5% for placement repair were
+added, and the core was sized so that those cells and the macros fill 46% of
+it at 1.5:1, width to height. The first placement (run place_01) gave the
+figures below. Release 1.0 fixed the outline at a core of 2,175.36 x
+1,451.52 um (die 2,195.52 x 1,474.20 um), which the floorplan stage takes as
+given, so that a netlist change moves the utilization and not the footprint.
+The stage stops when the netlist's estimate leaves 46% by more than 2
+points.
 
 ==================================  =============================
 Figure                              Value

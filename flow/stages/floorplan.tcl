@@ -87,36 +87,41 @@ set bank_x      [snap [expr {$east_band_x + $packer_strip + $halo_other}] $site_
 # Core size
 # ============================================================================
 
+# The outline is release 1.0's, which the parent level places, so that a
+# netlist change moves the utilization and not the footprint. The netlist
+# estimate must still fill it to the planned 46% within 2 points.
 # Placement repair adds buffers on the scan enable, the resets, long wires
 # and ports. The clock tree and later repair are not part of the placed
 # utilization target.
 set target_utilization 0.46
 set aspect_ratio       1.5
 set repair_growth      0.05
+set core_width         2175.36
+set core_height        1451.52
 
 set placed_cell_area [expr {($cell_area + $scan_area) * (1.0 + $repair_growth)}]
-set core_area        [expr {($placed_cell_area + $macro_area) / $target_utilization}]
+set estimate         [expr {($placed_cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($estimate - $target_utilization) > 0.02} {
+  utl::error FLW 3 [format "netlist estimate %.1f%% of the frozen core, against %.0f%% +/- 2" \
+    [expr {100 * $estimate}] [expr {100 * $target_utilization}]]
+}
 
 # The macro plan sets a floor on the outline: the survivor stack with its
 # halos, and the east band with the deinterleaver pair and room for the RS
-# datapath. A netlist too small for it leaves the utilization low.
+# datapath.
 set rs_room     200.0
 set min_height  [expr {$stack + 2 * $halo_other + 2 * $row_height}]
 set min_width   [expr {max($bank_x + $bank_width + $halo_other + $rs_room,
                            $east_band_x + $halo_other + $buffer_width + $halo_other)}]
-set core_area   [expr {max($core_area, $min_width * $min_height)}]
+if {$core_height < $min_height || $core_width < $min_width} {
+  utl::error FLW 2 [format "core %.2f x %.2f um is under the macro plan's %.2f x %.2f um" \
+    $core_width $core_height $min_width $min_height]
+}
 
 # Rows are 3.78 um high and sites 0.48 um wide. The core origin sits on
 # the Metal1 to Metal5 track grid (0.48 by 0.42) and on the row grid.
 set margin_x    10.08
 set margin_y    11.34
-set core_width  [expr {$site_width * round(sqrt($core_area * $aspect_ratio) / $site_width)}]
-set core_height [expr {$row_height * round($core_width / $aspect_ratio / $row_height)}]
-if {$core_height < $min_height || $core_width < $min_width} {
-  utl::warn FLW 2 "outline [format %.0fx%.0f $core_width $core_height] raised to fit the macros"
-  set core_height [snap [expr {max($core_height, $min_height)}] $row_height]
-  set core_width  [snap [expr {max($core_width, $min_width)}] $site_width]
-}
 set die_width   [expr {$core_width + 2 * $margin_x}]
 set die_height  [expr {$core_height + 2 * $margin_y}]
 
