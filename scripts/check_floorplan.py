@@ -418,6 +418,23 @@ def check_scan(report, design, masters, reports_dir):
     plain = sorted(name for name in flops if not design["components"][name]["master"].startswith("sg13g2_sdf"))
     report.expect("scan chains", not plain, f"{len(plain)} flops are not scan flops, first {plain[:3]}")
 
+    def scan_loads_of(net):
+        loads = [(inst, pin) for inst, pin in pins_on.get(net, []) if (inst, pin) != driver_of.get(net)]
+        scan_loads = [inst for inst, pin in loads if pin == "SCD"]
+        outputs = [pin for inst, pin in loads if inst == "PIN" and pin.startswith("scan_out")]
+        buffers = [inst for inst, pin in loads if pin == "A" and is_buffer(inst)]
+        return scan_loads, outputs, buffers
+
+    # A chain's net can also feed functional buffers (an SRAM input buffer
+    # on the last flop of a chain), so the walk takes the buffer whose
+    # output goes on to a scan input or a scan output
+    def continues(net, seen):
+        if net is None or net in seen:
+            return False
+        seen.add(net)
+        scan_loads, outputs, buffers = scan_loads_of(net)
+        return bool(scan_loads or outputs) or any(continues(net_of.get((inst, "X")), seen) for inst in buffers)
+
     chains = []
     on_chain = set()
     for index in range(CHAIN_COUNT):
@@ -431,10 +448,8 @@ def check_scan(report, design, masters, reports_dir):
         seen = set()
         while net is not None and net not in seen:
             seen.add(net)
-            loads = [(inst, pin) for inst, pin in pins_on.get(net, []) if (inst, pin) != driver_of.get(net)]
-            scan_loads = [inst for inst, pin in loads if pin == "SCD"]
-            outputs = [pin for inst, pin in loads if inst == "PIN" and pin.startswith("scan_out")]
-            buffers = [inst for inst, pin in loads if pin == "A" and is_buffer(inst)]
+            scan_loads, outputs, buffers = scan_loads_of(net)
+            buffers = [inst for inst in buffers if continues(net_of.get((inst, "X")), set(seen))]
             if scan_loads:
                 members.append(scan_loads[0])
                 net = net_of.get((scan_loads[0], "Q"))
