@@ -20,7 +20,10 @@ supply, time and test the block.
 
 The outline was fixed at the RTL freeze and may not grow past the goal
 of the locked limits, 3,277,848 um2 (2,210.46 x 1,482.88 um). The placement
-stage of run route_07 gave the figures below.
+stage of run route_07 gave the figures below. The floorplan stage takes
+this outline as given, so that a netlist change moves the utilization and
+not the footprint. The revisions of section 11 were laid out before it
+did, from an outline that the stage derived from the netlist.
 
 ==========================  ==========================================
 Figure                      Value
@@ -349,45 +352,51 @@ the data of uncorrectable packets only while software sets the new bit.
 11 Revisions
 ============
 
-Three revisions are delivered as release 1.1 (commit 72d85a1): the base and
-the two late changes, each patched into the base's routed database. Each
-passed sign-off in run route_11 and again with the release bars. Release 1.1
-keeps release 1.0's outline, pins and macro placements, so it replaces 1.0
-(commit 756c638) without a change in the parent. Their figures are given
-below with the run that made each. Timing is sign-off's worst slack over
-the paths of each mode, with the extracted parasitics of the routed block.
-IR drop is sign-off's static drop at the workload's power, fed at the
-TopMetal2 pins. Clock figures are the project's clock check at the slow
-corner, and the idle ratio is the project's idle-power check at the typical
-corner. The SRAMs are timed on the kit's slow, typical and fast views, so no
-figure rests on a typical-only model. Macro power in the workload comes from
-their Liberty views, which sign-off reads as they are.
+Three revisions are delivered: the base and the two late changes, each
+patched into the base's routed database. Their RTL carries the decoder
+repairs of commit 489d3a6 (*ODEC Outer Decoder: Specification*, sections
+2.11 and 2.12), which releases 1.0 and 1.1 lack. Each revision passed
+sign-off in run route_12 at commit aab8228. No release run was made on
+them. Their outline is three sites wider than release 1.0's and 1.1's (die
+2,196.96 x 1,474.20 um), and 48 of the 199 pins and the codeword buffer sit
+up to 2.4 um from 1.0's places, so the parent cannot take these views in
+place of 1.1's. The floorplan of later commits keeps 1.0's outline (section
+1). Their figures are given below with the run that made each. Timing is
+sign-off's worst slack over the paths of each mode, with the extracted
+parasitics of the routed block. IR drop is sign-off's static drop at the
+workload's power, fed at the TopMetal2 pins. Clock figures are the
+project's clock check at the slow corner, and the idle ratio is the
+project's idle-power check at the typical corner. The SRAMs are timed on
+the kit's slow, typical and fast views, so no figure rests on a
+typical-only model. Macro power in the workload comes from their Liberty
+views, which sign-off reads as they are.
 
 ==============================  ==================  ==================  ==================
-Figure                          Base (route_11)     ECO 1 (route_11)    ECO 2 (route_11)
+Figure                          Base (route_12)     ECO 1 (route_12)    ECO 2 (route_12)
 ==============================  ==================  ==================  ==================
-WNS func, slow                  0.483 ns            0.453 ns            0.339 ns
-Hold func, slow                 0.108 ns            0.107 ns            0.108 ns
-WNS func, typical               1.895 ns            1.895 ns            1.895 ns
-Hold func, typical              0.117 ns            0.117 ns            0.117 ns
-WNS func, fast                  2.655 ns            2.655 ns            2.655 ns
-Hold func, fast                 0.050 ns            0.050 ns            0.050 ns
-WNS shift, slow                 4.506 ns            3.634 ns            4.507 ns
-Hold shift, slow                0.108 ns            0.107 ns            0.108 ns
-WNS shift, typical              5.937 ns            5.449 ns            5.938 ns
-Hold shift, typical             0.117 ns            0.117 ns            0.117 ns
-WNS shift, fast                 6.763 ns            6.495 ns            6.763 ns
-Hold shift, fast                0.050 ns            0.050 ns            0.050 ns
+WNS func, slow                  0.337 ns            0.347 ns            0.337 ns
+Hold func, slow                 0.168 ns            0.168 ns            0.168 ns
+WNS func, typical               1.852 ns            1.851 ns            1.851 ns
+Hold func, typical              0.105 ns            0.105 ns            0.105 ns
+WNS func, fast                  2.636 ns            2.636 ns            2.636 ns
+Hold func, fast                 0.041 ns            0.043 ns            0.041 ns
+WNS shift, slow                 4.817 ns            4.190 ns            4.817 ns
+Hold shift, slow                0.168 ns            0.168 ns            0.168 ns
+WNS shift, typical              6.080 ns            5.731 ns            6.080 ns
+Hold shift, typical             0.105 ns            0.105 ns            0.105 ns
+WNS shift, fast                 6.806 ns            6.611 ns            6.806 ns
+Hold shift, fast                0.041 ns            0.043 ns            0.040 ns
 IR drop, VDD                    0.13%               0.13%               0.13%
-Workload power                  25.80 mW            25.83 mW            25.81 mW
-Idle ratio                      13.24%              13.29%              13.27%
-Skew, slow                      0.428 ns            0.427 ns            0.436 ns
-Insertion delay, slow           2.400 ns            2.400 ns            2.408 ns
-Cells added / moved                                 83 / 1              27 / 0
+Workload power                  26.58 mW            26.62 mW            26.58 mW
+Idle ratio                      13.55%              13.60%              13.57%
+Skew, slow                      0.492 ns            0.480 ns            0.490 ns
+Insertion delay, slow           2.430 ns            2.432 ns            2.429 ns
+Cells added / moved                                 84 / 9              24 / 0
 ==============================  ==================  ==================  ==================
 
 TNS is 0 in every mode and corner of the three revisions, since no path
-fails. The base's clock figures at typical and fast are 1.513 and 1.017 ns
-of insertion and 0.272 and 0.185 ns of skew. Release 1.0's base had
-33.65 mW of workload power, an idle ratio of 14.88%, 2.612 ns of insertion
-and 0.430 ns of skew (run route_07).
+fails. The base's clock figures at typical and fast are 1.554 and 1.076 ns
+of insertion and 0.310 and 0.259 ns of skew. Release 1.1's base had
+25.80 mW of workload power, an idle ratio of 13.24%, 2.400 ns of insertion
+and 0.428 ns of skew (run route_11), and release 1.0's base 33.65 mW,
+14.88%, 2.612 ns and 0.430 ns (run route_07).

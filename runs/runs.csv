@@ -39,3 +39,7 @@ route_10_eco2,2026-12-22,5b747f9 on route_10,signoff (odec_eco2); PASS,0.340,0.0
 route_11,2026-12-22,72d85a1,signoff (odec); PASS; release PASS,0.483,0.000,0.050,0,0,746390,29926
 route_11_eco1,2026-12-22,72d85a1 on route_11,signoff (odec_eco1); PASS; release PASS,0.453,0.000,0.050,,0,746974,30147
 route_11_eco2,2026-12-22,72d85a1 on route_11,signoff (odec_eco2); PASS; release PASS,0.339,0.000,0.050,,0,746591,30260
+route_12a,2026-12-23,489d3a6,stopped in the post-route stage (FLW 71): a fanout miss of seven loads and three antenna diodes grew a chain of sg13g2_buf_1 round by round (fixed as 7b5a777 and aab8228),-0.124,,0.038,0,0,,
+route_12,2026-12-23,aab8228 (stages to detailed route from route_12a at 489d3a6),signoff (odec); PASS; footprint check FAIL (outline three sites wider),0.337,0.000,0.041,0,0,747148,30170
+route_12_eco1,2026-12-23,aab8228 on route_12,signoff (odec_eco1); PASS,0.347,0.000,0.043,,0,747830,30111
+route_12_eco2,2026-12-23,aab8228 on route_12,signoff (odec_eco2); PASS,0.337,0.000,0.040,,0,747355,30054

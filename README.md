@@ -8,11 +8,81 @@ byte deinterleaver with energy-dispersal removal, and an RS(204,188) decoder
 that tags each packet with its layer and flags the uncorrectable ones. It is
 implemented flat in IHP SG13G2 at 121.905 MHz with nine kit SRAMs.
 
-![Routed ODEC, run route_11](runs/route_11.png)
+![Routed ODEC, run route_12](runs/route_12.png)
 
-Three revisions are built: the base (the RTL frozen at commit 6639b7d) and
-the two late changes made on its routed database, ECO 1 (fill priority at
-the context issue) and ECO 2 (transport error indicator).
+Three revisions are built: the base (the RTL frozen at commit 6639b7d, with
+the decoder repairs of commit 489d3a6) and the two late changes made on its
+routed database, ECO 1 (fill priority at the context issue) and ECO 2
+(transport error indicator).
+
+## State of the repaired decoder
+
+The RTL of all three revisions carries two repairs made after release 1.1.
+The descrambler takes the frame alignment of ARIB STD-B31, in which the
+first byte of a frame is the byte next to a sync byte (*ODEC Outer
+Decoder: Specification*, section 2.11), and the RS decoder flags a codeword
+whose locator has fewer roots than its register length (section 2.12).
+Releases 1.0 and 1.1 have neither: they deliver every packet of a broadcast
+that follows ARIB STD-B31 as uncorrectable, and pass some uncorrectable
+codewords as good.
+
+The three revisions were laid out again from the repaired RTL and signed
+off in run route_12 (runs/route_12.rst) at commit aab8228: SIGNOFF PASS on
+odec, odec_eco1 and odec_eco2, 30 passed each. Its synthesis and the stages
+up to detailed routing come from run route_12a (runs/route_12a.rst) at
+commit 489d3a6, whose inputs were the same by content. route_12 ran `make
+signoff SIGNOFF_ARGS=--record NUM_CORES=14 OPENROAD_THREADS=14` from the
+post-route stage on, in the same clone and build folder. No release run was
+made. The figures below are route_12's, against release 1.1's targets.
+
+| Target of 1.1 | Bar | 1.1 base (route_11) | Base | ECO 1 | ECO 2 | State |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS | PASS | PASS | PASS | met |
+| Workload power, sign-off's power_mw, typical | at most 32.0 mW (locked goal) | 25.80 mW | 26.58 mW | 26.62 mW | 26.58 mW | met |
+| Idle standard-cell power, own check | at most 13.5% of workload | 13.24% | 13.55% | 13.60% | 13.57% | missed |
+| Setup, func, slow, sign-off | at least 0.2 ns | 0.483 ns | 0.337 ns | 0.347 ns | 0.337 ns | met |
+| Hold, every corner, sign-off | at least 20 ps | 50 ps | 41 ps | 43 ps | 40 ps | met |
+| Clock insertion delay, slow, own check | at most 2.6 ns | 2.400 ns | 2.430 ns | 2.432 ns | 2.429 ns | met |
+| Clock skew, slow, own check | at most 0.5 ns | 0.428 ns | 0.492 ns | 0.480 ns | 0.490 ns | met |
+| Footprint, own check | outline, pins and macros of 1.0 | equal | 151 of 199 pins | 151 of 199 pins | 151 of 199 pins | missed |
+| Late-change bounds, sign-off's count | at most 150 added, 300 moved | | | 84 added, 9 moved | 24 added, 0 moved | met |
+| Flow slack against sign-off | within 25 ps per mode and corner | 0 ps | 0 ps | 0 ps | 0 ps | met |
+
+Open:
+
+- Footprint. route_12's floorplan stage derived the outline from the
+  netlist, and the repaired netlist (30,170 cells against 29,926) made the
+  core three sites wider (die 2,196.96 against 2,195.52 um). The east-edge
+  pins moved by 1.44 um, the north-edge pins by up to 2.4 um and the
+  codeword buffer by 0.96 um, so the parent cannot take route_12's views in
+  place of 1.1's. Commit 9cc45da fixes the outline at release 1.0's. `make
+  ci` places it at 46.89% utilization and the floorplan check passes, but
+  it has not been routed or signed off. The next `make signoff` lays the
+  design out again from the floorplan. signoff/pending lists this miss.
+- Idle ratio. 13.55 to 13.60% against 1.1's 13.5%. The specification's 15%
+  holds. The cause of the rise (idle cell power up 0.15 mW, workload cell
+  power up 0.53 mW against route_11) was not studied.
+
+route_12's make ended with exit status 2 on its own checks alone: the
+footprint check on all three revisions, and the floorplan check, which
+followed the wrong buffer at the end of one scan chain. Commit a3bf2ef
+mends that check, and run again on route_12's placed database it passed.
+The other own checks passed on all three: clock, idle power, power split
+(runs/power_split_route_12.txt), scan shift, four-state reset, layout and
+slack agreement (every difference 0 ps).
+
+The testbench follows the repairs. Its run alignment sends a noiseless
+ARIB STD-B31 broadcast of layer A at rate 1/2 and needs every packet as
+sent, and its rs run adds three codewords whose locator degree is below
+the register length. Both fail on the RTL of release 1.1, and sign-off's
+faults check puts each defect back (descramble_sync_on_frame_slot,
+rs_locator_below_length) and sees the bench fail. The bench leaves the
+base's mutants 4, 14 and 19 (a lost reset of `u_outer.u_descramble.dropped`,
+a lost reset of `u_input.frame_pending` and `layer_restart[2]` stuck at 0
+into the traceback's restart hold) and control mutant 98 (`bit_write` stuck
+at 1 in `u_ctx_b.u_byte_pack`) undetected, and the same four changes on each
+revision, so each has 27 of 30 and 19 of 20. ECO 1's mutant 13, which
+route_11 left, is now caught.
 
 ## Releases
 
@@ -71,21 +141,12 @@ fanout misses and hold under 20 ps (route_09); the ECO stage repairs setup
 under 0.2 ns, which brought ECO 1 from 0.092 to 0.453 ns (route_10); two
 report sessions no longer share one SPEF file (route_10, section 3).
 
-Open: nothing of release 1.1's targets.
+Release 1.1 met every one of its targets.
 
-The bench is locked in this release, and its known weaknesses stand: the
-base's bench leaves mutants 4, 14 and 19 (a lost reset of
-`u_outer.u_descramble.dropped`, a lost reset of `u_input.frame_pending` and
-`layer_restart[2]` stuck at 0 into the traceback's restart hold) and
-control mutant 98 (`bit_write` stuck at 1 in `u_ctx_b.u_byte_pack`)
-undetected. ECO 1's bench also leaves mutant 13 (the write strobe of
-`u_input.g_layer[2].u_buffer` inverted in the load of entry 1), which keeps
-it exactly at the bar of 26 of 30; its new rate-7/8 run checks fill counts,
-not data, and does not catch it.
-
-Release 1.1's figures for every target of the requirements, by mode and
-corner, are in runs/route_11.rst and doc/integration.rst, section 11;
-release 1.0's are in runs/route_07.rst. On route_11 the base's other
+The figures of route_12 for every target of the requirements, by mode and
+corner, are in runs/route_12.rst and doc/integration.rst, section 11.
+Release 1.1's are in runs/route_11.rst, and release 1.0's in
+runs/route_07.rst. On route_11 the base's other
 sign-off groups pass as in 1.0: decoded throughput 60.95 Mbit/s, 29,926
 cells after synthesis, equivalence, gate simulation, coverage 99.8% of lines and 99.5% of branches,
 mutants 27 of 30 and 19 of 20 in control, DRC 0, LVS clean, static drop 0.13% on VDD.
@@ -113,8 +174,8 @@ The test command, which CI runs through `bash .ci/run`, is:
 It runs `signoff run signoff/odec.toml --only
 lock,design,bench,coverage,mutants`, the four-state reset check, synthesis,
 the floorplan, scan, power-grid and placement stages, `signoff run --early`
-on the placed database and the floorplan check. It took 11 minutes on 15
-shared cores at commit 756c638. Other targets are `make model` (reference
+on the placed database and the floorplan check. It took 21 minutes on 15
+cores at commit a3bf2ef, while sign-off runs took most of them. Other targets are `make model` (reference
 model checks, about 2 minutes), `make synth`, `make place`, `make cts`,
 `make final` (clock tree, routing, post-route repair and GDS), `make eco1`
 and `make eco2` (each late change, patched into the routed base), `make
