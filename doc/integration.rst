@@ -19,19 +19,18 @@ Specification*. These notes give what the parent level needs to place,
 supply, time and test the block.
 
 The outline was fixed at the RTL freeze and may not grow past the goal
-of the locked limits, 3,277,848 um2 (2,210.46 x 1,482.88 um). The placement
-stage of run route_07 gave the figures below. The floorplan stage takes
-this outline as given, so that a netlist change moves the utilization and
-not the footprint. The revisions of section 11 were laid out before it
-did, from an outline that the stage derived from the netlist.
+of the locked limits, 3,277,848 um2 (2,210.46 x 1,482.88 um). The floorplan
+stage takes release 1.0's outline as given, so that a netlist change moves
+the utilization and not the footprint. The placement stage of run route_13
+gave the figures below.
 
 ==========================  ==========================================
 Figure                      Value
 ==========================  ==========================================
 Die                         2,195.52 x 1,474.20 um, 3,236,636 um2
 Core                        2,175.36 x 1,451.52 um at (10.08, 11.34)
-Utilization as placed       46.82%
-Cells as placed             37,312
+Utilization as placed       46.89%
+Cells as placed             37,586
 SRAM macros                 9, 833,306 um2
 ==========================  ==========================================
 
@@ -356,47 +355,45 @@ Three revisions are delivered: the base and the two late changes, each
 patched into the base's routed database. Their RTL carries the decoder
 repairs of commit 489d3a6 (*ODEC Outer Decoder: Specification*, sections
 2.11 and 2.12), which releases 1.0 and 1.1 lack. Each revision passed
-sign-off in run route_12 at commit aab8228. No release run was made on
-them. Their outline is three sites wider than release 1.0's and 1.1's (die
-2,196.96 x 1,474.20 um), and 48 of the 199 pins and the codeword buffer sit
-up to 2.4 um from 1.0's places, so the parent cannot take these views in
-place of 1.1's. The floorplan of later commits keeps 1.0's outline (section
-1). Their figures are given below with the run that made each. Timing is
-sign-off's worst slack over the paths of each mode, with the extracted
-parasitics of the routed block. IR drop is sign-off's static drop at the
-workload's power, fed at the TopMetal2 pins. Clock figures are the
-project's clock check at the slow corner, and the idle ratio is the
-project's idle-power check at the typical corner. The SRAMs are timed on
-the kit's slow, typical and fast views, so no figure rests on a
-typical-only model. Macro power in the workload comes from their Liberty
-views, which sign-off reads as they are.
+sign-off in run route_13 at commit 29b3078, on release 1.0's outline, pins
+and macro placements, so the parent can take these views in place of
+1.1's. No release run was made on them. Timing is sign-off's worst slack
+over the paths of each mode, with the extracted parasitics of the routed
+block. IR drop is sign-off's static drop at the workload's power, fed at
+the TopMetal2 pins. Clock figures are the project's clock check at the slow
+corner, and the idle ratio is the project's idle-power check at the
+typical corner. The SRAMs are timed on the kit's slow, typical and fast
+views, so no figure rests on a typical-only model. Macro power in the
+workload comes from their Liberty views, which sign-off reads as they are.
+
+The figures of the three revisions are given below.
 
 ==============================  ==================  ==================  ==================
-Figure                          Base (route_12)     ECO 1 (route_12)    ECO 2 (route_12)
+Figure                          Base (route_13)     ECO 1 (route_13)    ECO 2 (route_13)
 ==============================  ==================  ==================  ==================
-WNS func, slow                  0.337 ns            0.347 ns            0.337 ns
-Hold func, slow                 0.168 ns            0.168 ns            0.168 ns
-WNS func, typical               1.852 ns            1.851 ns            1.851 ns
-Hold func, typical              0.105 ns            0.105 ns            0.105 ns
-WNS func, fast                  2.636 ns            2.636 ns            2.636 ns
-Hold func, fast                 0.041 ns            0.043 ns            0.041 ns
-WNS shift, slow                 4.817 ns            4.190 ns            4.817 ns
-Hold shift, slow                0.168 ns            0.168 ns            0.168 ns
-WNS shift, typical              6.080 ns            5.731 ns            6.080 ns
-Hold shift, typical             0.105 ns            0.105 ns            0.105 ns
-WNS shift, fast                 6.806 ns            6.611 ns            6.806 ns
-Hold shift, fast                0.041 ns            0.043 ns            0.040 ns
+WNS func, slow                  0.431 ns            0.447 ns            0.432 ns
+Hold func, slow                 0.144 ns            0.144 ns            0.144 ns
+WNS func, typical               2.128 ns            2.128 ns            2.128 ns
+Hold func, typical              0.087 ns            0.087 ns            0.087 ns
+WNS func, fast                  2.784 ns            2.784 ns            2.784 ns
+Hold func, fast                 0.031 ns            0.031 ns            0.031 ns
+WNS shift, slow                 4.460 ns            3.675 ns            4.460 ns
+Hold shift, slow                0.144 ns            0.144 ns            0.144 ns
+WNS shift, typical              5.885 ns            5.445 ns            5.885 ns
+Hold shift, typical             0.087 ns            0.087 ns            0.087 ns
+WNS shift, fast                 6.708 ns            6.464 ns            6.708 ns
+Hold shift, fast                0.031 ns            0.031 ns            0.031 ns
 IR drop, VDD                    0.13%               0.13%               0.13%
-Workload power                  26.58 mW            26.62 mW            26.58 mW
-Idle ratio                      13.55%              13.60%              13.57%
-Skew, slow                      0.492 ns            0.480 ns            0.490 ns
-Insertion delay, slow           2.430 ns            2.432 ns            2.429 ns
-Cells added / moved                                 84 / 9              24 / 0
+Workload power                  27.18 mW            27.22 mW            27.18 mW
+Idle ratio                      13.20%              13.24%              13.21%
+Skew, slow                      0.431 ns            0.433 ns            0.431 ns
+Insertion delay, slow           2.397 ns            2.399 ns            2.397 ns
+Cells added / moved                                 85 / 1              24 / 0
 ==============================  ==================  ==================  ==================
 
 TNS is 0 in every mode and corner of the three revisions, since no path
-fails. The base's clock figures at typical and fast are 1.554 and 1.076 ns
-of insertion and 0.310 and 0.259 ns of skew. Release 1.1's base had
+fails. The base's clock figures at typical and fast are 1.536 and 1.041 ns
+of insertion and 0.313 and 0.237 ns of skew. Release 1.1's base had
 25.80 mW of workload power, an idle ratio of 13.24%, 2.400 ns of insertion
 and 0.428 ns of skew (run route_11), and release 1.0's base 33.65 mW,
 14.88%, 2.612 ns and 0.430 ns (run route_07).

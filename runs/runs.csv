@@ -43,3 +43,6 @@ route_12a,2026-12-23,489d3a6,stopped in the post-route stage (FLW 71): a fanout 
 route_12,2026-12-23,aab8228 (stages to detailed route from route_12a at 489d3a6),signoff (odec); PASS; footprint check FAIL (outline three sites wider),0.337,0.000,0.041,0,0,747148,30170
 route_12_eco1,2026-12-23,aab8228 on route_12,signoff (odec_eco1); PASS,0.347,0.000,0.043,,0,747830,30111
 route_12_eco2,2026-12-23,aab8228 on route_12,signoff (odec_eco2); PASS,0.337,0.000,0.040,,0,747355,30054
+route_13,2026-12-23,29b3078,signoff (odec); PASS; every own check PASS including footprint,0.431,0.000,0.031,0,0,756699,30170
+route_13_eco1,2026-12-23,29b3078 on route_13,signoff (odec_eco1); PASS,0.447,0.000,0.031,,0,757343,30111
+route_13_eco2,2026-12-23,29b3078 on route_13,signoff (odec_eco2); PASS,0.432,0.000,0.031,,0,756884,30054
